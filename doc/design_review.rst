@@ -29,14 +29,14 @@ each. Runs are named by the testbench's ``+test`` argument.
 |       |          | error) can fall between two cfg edges    | read by the cfg side as levels.      |                            |
 |       |          | and be lost.                             |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
-| DR-3  | high     | At R = 2.0, R squared = 4.0 does not fit | r squared is kept at full width      | radius_edge                |
+| DR-3  | high     | At R = 2.0, R squared = 4.0 does not fit | r squared is kept at full width      | arith                      |
 |       |          | a 16-bit r-squared scale. A sample at dx | (Q5.14), RADIUS_SQ is Q3.14 up to    |                            |
 |       |          | = 2.0, dy = 0 passes an inclusive test   | 4.0, and the test is strict.         |                            |
 |       |          | and indexes segment 16, which wraps to   |                                      |                            |
 |       |          | the kernel peak, and a sample at r       |                                      |                            |
 |       |          | squared = 6.25 wraps into range.         |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
-| DR-4  | medium   | Weight 1.0 x re = -1.0 is -2^30 in       | Products are shifted right by one    | accumulate                 |
+| DR-4  | medium   | Weight 1.0 x re = -1.0 is -2^30 in       | Products are shifted right by one    | arith                      |
 |       |          | Q2.30, and 40 bits hold only 512 such    | bit and summed in Q11.29. The grid   |                            |
 |       |          | terms. 513 samples at r = 0 give +511    | word is acc[39:8] (Q11.21).          |                            |
 |       |          | instead of -513.                         |                                      |                            |

@@ -571,11 +571,9 @@ The runs are listed in the table below, each selected by ``+test=NAME``.
 +--------------+----------------------------------------------------------+---------+
 | phases       | ORIGIN writes and error beats on each phase of cfg_clk   | DR-2    |
 +--------------+----------------------------------------------------------+---------+
-| radius_edge  | RADIUS_SQ = 4.0 with samples at r = 2.0, r = 2.0 - 2^-7  | DR-3    |
-|              | and r squared = 6.25                                     |         |
-+--------------+----------------------------------------------------------+---------+
-| accumulate   | 1,024 samples at one point with re = -1.0 and re = 1 -   | DR-4    |
-|              | 2^-15                                                    |         |
+| arith        | RADIUS_SQ = 4.0 with samples at r = 2.0, r = 2.0 - 2^-7  | DR-3,   |
+|              | and r squared = 6.25, and 1,024 samples at one point     | DR-4    |
+|              | with re = -1.0 and re = 1 - 2^-15                        |         |
 +--------------+----------------------------------------------------------+---------+
 | back_to_back | Back-to-back tiles with different origins and dense last | DR-12   |
 |              | bins                                                     |         |
