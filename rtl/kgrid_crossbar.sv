@@ -26,14 +26,25 @@ module kgrid_crossbar #(
   // Matching reads
   // ---------------------------------------------------------------------------
 
+  logic [9:0]  lane_addr      [LANES];
+  logic [63:0] bank_word      [4];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_addr
+    assign lane_addr[l] = req_addr[l];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_word
+    assign bank_word[b] = rd_data[b];
+  end
+
   // Lanes asking for the same set and row are served by one read. The match
   // is taken from the address registers in parallel with the arbitration.
-  logic [LANES-1:0][LANES-1:0] same_word;
+  logic [LANES-1:0] same_word [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
-        same_word[l][m] = (req_set[l] == req_set[m]) && (req_addr[l][9:2] == req_addr[m][9:2]);
+        same_word[l][m] = (req_set[l] == req_set[m]) && (lane_addr[l][9:2] == lane_addr[m][9:2]);
       end
     end
   end
@@ -42,7 +53,7 @@ module kgrid_crossbar #(
   // Bank arbiters
   // ---------------------------------------------------------------------------
 
-  logic [3:0][LANES-1:0] bank_grant;
+  logic [LANES-1:0] bank_grant [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
 
@@ -51,10 +62,13 @@ module kgrid_crossbar #(
     logic [LANES-1:0] candidates;
     logic [LANES-1:0] winner;
     logic [LANES-1:0] priority_mask;
+    logic [LANES-1:0] granted;
+    logic [7:0]       row;
+    logic             set;
 
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
-        request[l] = req_valid[l] && (req_addr[l][1:0] == 2'(b));
+        request[l] = req_valid[l] && (lane_addr[l][1:0] == 2'(b));
       end
     end
 
@@ -74,21 +88,25 @@ module kgrid_crossbar #(
 
     // Address mux to the bank pins
     always_comb begin
-      rd_row[b] = '0;
-      rd_set[b] = 1'b0;
+      row = '0;
+      set = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        rd_row[b] = rd_row[b] | ({8{winner[l]}} & req_addr[l][9:2]);
-        rd_set[b] = rd_set[b] | (winner[l] & req_set[l]);
+        row = row | ({8{winner[l]}} & lane_addr[l][9:2]);
+        set = set | (winner[l] & req_set[l]);
       end
     end
 
-    assign rd_en[b] = request != '0;
+    assign rd_en[b]  = request != '0;
+    assign rd_row[b] = row;
+    assign rd_set[b] = set;
 
     always_comb begin
       for (int l = 0; l < LANES; l++) begin
-        bank_grant[b][l] = request[l] && ((winner & same_word[l]) != '0);
+        granted[l] = request[l] && ((winner & same_word[l]) != '0);
       end
     end
+
+    assign bank_grant[b] = granted;
 
   end
 
@@ -105,18 +123,16 @@ module kgrid_crossbar #(
 
   // The bank of every lane is kept for the cycle in which its word comes
   // back. A lane that was not granted ignores the word.
-  logic [LANES-1:0][1:0] lane_bank;
+  for (genvar l = 0; l < LANES; l++) begin : g_route
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_bank[l] <= req_addr[l][1:0];
-    end
-  end
+    logic [1:0] lane_bank;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_data[l] = rd_data[lane_bank[l]];
+    always_ff @(posedge clk) begin
+      lane_bank <= lane_addr[l][1:0];
     end
+
+    assign lane_data[l] = bank_word[lane_bank];
+
   end
 
 endmodule

@@ -45,11 +45,9 @@ module kgrid_lane (
   logic [2:0][10:0] packed_start;
   logic [2:0][10:0] packed_end;
 
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      range_used[r] = range_start[r] < range_end[r];
-    end
-  end
+  assign range_used[0] = range_start[0] < range_end[0];
+  assign range_used[1] = range_start[1] < range_end[1];
+  assign range_used[2] = range_start[2] < range_end[2];
 
   always_comb begin
     packed_start = '0;

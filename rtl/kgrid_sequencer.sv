@@ -66,16 +66,17 @@ module kgrid_sequencer #(
   // Directory reads
   // ---------------------------------------------------------------------------
 
-  // Windows are read one bin row of points ahead into two banks of six. A
-  // window holds the three ranges of bins (w .. w+2) in bin rows g .. g+2.
+  // A window holds the three ranges of bins w to w+2 in bin rows g to g+2. It
+  // is refilled for the next bin row as soon as its last point has left, which
+  // keeps the reads well ahead of dispatch with only six windows.
   logic                   read_active;
   logic [2:0]             read_group;
   logic [2:0]             read_window;
   logic [1:0]             read_range;
-  logic [1:0][5:0]        window_ready;
+  logic [5:0]             window_ready;
   logic                   read_issue;
 
-  assign read_issue  = read_active && !window_ready[read_group[0]][read_window];
+  assign read_issue  = read_active && !window_ready[read_window];
   assign dir_rd_en   = read_issue;
   assign dir_rd_set  = active_set;
   assign dir_rd_addr = {read_group + 3'(read_range), read_window};
@@ -116,7 +117,6 @@ module kgrid_sequencer #(
 
   // Directory data returns one cycle after the read
   logic       fill_valid;
-  logic       fill_bank;
   logic [2:0] fill_window;
   logic [1:0] fill_range;
 
@@ -130,18 +130,17 @@ module kgrid_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    fill_bank   <= read_group[0];
     fill_window <= read_window;
     fill_range  <= read_range;
   end
 
-  logic [1:0][5:0][2:0][10:0] window_start;
-  logic [1:0][5:0][2:0][10:0] window_end;
+  logic [10:0] window_start [6][3];
+  logic [10:0] window_end   [6][3];
 
   always_ff @(posedge clk) begin
     if (fill_valid) begin
-      window_start[fill_bank][fill_window][fill_range] <= dir_rd_data[10:0];
-      window_end[fill_bank][fill_window][fill_range]   <= dir_rd_data[21:11];
+      window_start[fill_window][fill_range] <= dir_rd_data[10:0];
+      window_end[fill_window][fill_range]   <= dir_rd_data[21:11];
     end
   end
 
@@ -162,7 +161,7 @@ module kgrid_sequencer #(
   logic       gen_last;
   logic       gen_load;
 
-  assign gen_window_ready = window_ready[gen_row[1]][gen_column[3:1]];
+  assign gen_window_ready = window_ready[gen_column[3:1]];
   assign gen_window_done  = gen_column[0] && gen_row[0];
   assign gen_last         = gen_index == 8'(LAST_POINT);
 
@@ -211,10 +210,10 @@ module kgrid_sequencer #(
     end
     else begin
       if (gen_load && gen_window_done) begin
-        window_ready[gen_row[1]][gen_column[3:1]] <= 1'b0;
+        window_ready[gen_column[3:1]] <= 1'b0;
       end
       if (fill_valid && (fill_range == 2'd2)) begin
-        window_ready[fill_bank][fill_window] <= 1'b1;
+        window_ready[fill_window] <= 1'b1;
       end
     end
   end
@@ -253,8 +252,10 @@ module kgrid_sequencer #(
       point_index <= gen_index;
       point_x     <= 10'(origin_x) + 10'(gen_column);
       point_y     <= 10'(origin_y) + 10'(gen_row);
-      range_start <= window_start[gen_row[1]][gen_column[3:1]];
-      range_end   <= window_end[gen_row[1]][gen_column[3:1]];
+      for (int r = 0; r < 3; r++) begin
+        range_start[r] <= window_start[gen_column[3:1]][r];
+        range_end[r]   <= window_end[gen_column[3:1]][r];
+      end
     end
   end
 
@@ -280,14 +281,14 @@ module kgrid_sequencer #(
 
   // A set is released once the last point of its tile has left the
   // dispatch register and no lane holds a point of that set any longer.
-  logic lane_holds_release_set;
+  logic [LANES-1:0] lane_holds;
+  logic             lane_holds_release_set;
 
-  always_comb begin
-    lane_holds_release_set = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      lane_holds_release_set = lane_holds_release_set | lane_set_busy[l][release_set];
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_holds
+    assign lane_holds[l] = lane_set_busy[l][release_set];
   end
+
+  assign lane_holds_release_set = lane_holds != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

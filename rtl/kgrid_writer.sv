@@ -32,17 +32,24 @@ module kgrid_writer #(
 
   // A point owns slot index % 16. The sequencer keeps at most 16 points in
   // flight, so a slot is never written while it still holds a word.
+  logic [7:0]              index_of  [LANES];
+  logic [63:0]             result_of [LANES];
   logic [SLOTS-1:0]        slot_valid;
-  logic [SLOTS-1:0][63:0]  slot_data;
+  logic [63:0]             slot_data [SLOTS];
   logic [3:0]              drain_slot;
   logic [7:0]              drain_count;
   logic                    drain;
 
+  for (genvar l = 0; l < LANES; l++) begin : g_result
+    assign index_of[l]  = result_index[l];
+    assign result_of[l] = {result_im[l], result_re[l]};
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (result_valid[l] && (result_index[l][3:0] == 4'(s))) begin
-          slot_data[s] <= {result_im[l], result_re[l]};
+        if (result_valid[l] && (index_of[l][3:0] == 4'(s))) begin
+          slot_data[s] <= result_of[l];
         end
       end
     end
@@ -58,7 +65,7 @@ module kgrid_writer #(
       end
       for (int l = 0; l < LANES; l++) begin
         if (result_valid[l]) begin
-          slot_valid[result_index[l][3:0]] <= 1'b1;
+          slot_valid[index_of[l][3:0]] <= 1'b1;
         end
       end
     end
