@@ -107,10 +107,10 @@ insbuf -buf {*}$::env(SYNTH_BUFFER)
 opt_clean -purge
 check -assert -noinit
 
-# Ten macros and one gate per lane and loader at the default LANES = 4
+# Ten macros and one gate per lane and loader at the default LANES = 3
 select -assert-count 8 t:fakeram_256x64
 select -assert-count 2 t:fakeram7_64x28
-select -assert-count 5 t:ICGx1_ASAP7_75t_R
+select -assert-count 4 t:ICGx1_ASAP7_75t_R
 
 tee -q -o $synth_dir/cells.rpt stat {*}$stat_libs
 write_verilog -noattr -noexpr -nohex -nodec $synth_dir/kgrid.v

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module kgrid #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic         core_clk,
     input  logic         cfg_clk,

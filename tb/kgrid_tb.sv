@@ -1180,8 +1180,9 @@ module kgrid_tb;
       $error("kgrid_tb: no test");
       $finish;
     end
+    // kgrid's default LANES, which the bench cannot read from the dut
     if (!$value$plusargs("lanes=%d", lanes))
-      lanes = 4;
+      lanes = 3;
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
       $display("BENCH FAIL no +period_ns given");
       $error("kgrid_tb: no period");
