@@ -28,6 +28,8 @@ module kgrid_tb;
   localparam logic [7:0] ADDR_RADIUS_SQ = 8'h0C;
   localparam logic [7:0] ADDR_KERNEL    = 8'h40;
 
+  localparam int APART_LEADS [4] = '{1, 4, -1, -4};
+
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -481,6 +483,63 @@ module kgrid_tb;
     read_lock     = 1'b0;
   endtask
 
+  // One channel of a write on its own, with a bounded wait for the ready
+  task automatic write_channel(input bit address_channel, input string what);
+    bit    done;
+    string channel;
+    channel = "W";
+    if (address_channel)
+      channel = "AW";
+    done = 1'b0;
+    @(negedge core_clk);
+    if (address_channel)
+      s_axil_awvalid = 1'b1;
+    else
+      s_axil_wvalid = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 16 && !done; wait_cycles++) begin
+      @(posedge cfg_clk);
+      done = address_channel ? s_axil_awready : s_axil_wready;
+    end
+    @(negedge core_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    if (!done)
+      fail($sformatf("%s: %s never accepted", what, channel));
+  endtask
+
+  // Address and data phases of a write apart. A positive lead sends AW that many cfg cycles ahead of W,
+  // a negative one sends W first.
+  task automatic write_apart(input logic [7:0] address, input logic [31:0] data, input int lead,
+                             input logic [1:0] expected, input string what);
+    bit answered;
+    @(negedge core_clk);
+    while (write_lock)
+      @(negedge core_clk);
+    write_lock    = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wdata  = data;
+    s_axil_wstrb  = 4'hF;
+    write_channel(lead > 0, what);
+    repeat ((lead > 0) ? lead : -lead)
+      @(posedge cfg_clk);
+    write_channel(lead <= 0, what);
+
+    s_axil_bready = 1'b1;
+    answered      = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 16 && !answered; wait_cycles++) begin
+      @(posedge cfg_clk);
+      answered = s_axil_bvalid;
+    end
+    if (!answered)
+      fail($sformatf("%s: no write response", what));
+    else if (s_axil_bresp !== expected)
+      fail($sformatf("%s: write %08h to %02h got response %b, expected %b", what, data, address, s_axil_bresp,
+                     expected));
+    @(negedge core_clk);
+    s_axil_bready = 1'b0;
+    write_lock    = 1'b0;
+  endtask
+
   task automatic write_expect(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               input logic [1:0] expected, input string what);
     logic [1:0] response;
@@ -728,8 +787,21 @@ module kgrid_tb;
       fail($sformatf("read after the write returned %08h", data));
     $display("write and read together: handshakes %0d core cycles apart, read %08h",
              core_cycles(write_time, read_time), data);
-    write_expect(ADDR_RADIUS_SQ, set_word(0, 0), 4'hF, OKAY, "RADIUS_SQ restore");
     write_expect(ADDR_KERNEL + 8'd20, set_word(0, 6), 4'hF, OKAY, "KERNEL restore");
+
+    // Address and data apart
+    foreach (APART_LEADS[n]) begin
+      logic [31:0] value;
+      value = 32'h0000_1000 + 32'(n);
+      write_apart(ADDR_RADIUS_SQ, value, APART_LEADS[n], OKAY,
+                  $sformatf("RADIUS_SQ with lead %0d", APART_LEADS[n]));
+      read_expect(ADDR_RADIUS_SQ, value, OKAY, $sformatf("RADIUS_SQ after lead %0d", APART_LEADS[n]));
+    end
+    write_apart(8'h10, 32'h1, 2, SLVERR, "unmapped write with AW first");
+    write_apart(ADDR_KERNEL + 8'd8, 32'h0002_0000, -2, OKAY, "KERNEL with W first");
+    read_expect(ADDR_KERNEL + 8'd8, 32'h0002_0000, OKAY, "KERNEL after W first");
+    write_expect(ADDR_KERNEL + 8'd8, set_word(0, 3), 4'hF, OKAY, "KERNEL restore");
+    write_expect(ADDR_RADIUS_SQ, set_word(0, 0), 4'hF, OKAY, "RADIUS_SQ restore");
 
     // Origin queue
     push_origin(0);
@@ -1111,7 +1183,7 @@ module kgrid_tb;
   //   workload      8 radial tiles of 1,024 samples at full rate, FIGURE throughput_pct and cycles (DR-6)
   //   random        random tiles, origins at the grid edges, random kernel and radius, gaps on both streams
   //   sparse        empty windows, one-sample tile, bin jumps, crowded bins, sparse throughput (DR-1, DR-5)
-  //   errors        REGION, ORDER and KEEP errors, all-dropped tile, STATUS and register rules (DR-1)
+  //   errors        REGION, ORDER and KEEP errors, all-dropped tile, STATUS and register rules, AW and W apart (DR-1)
   //   framing       lost TLAST closes the tile at 512 beats, HOLD until FLUSH (DR-7)
   //   backpressure  long and random stalls of m_axis_tready
   //   kernel_busy   RADIUS_SQ and KERNEL writes while busy and at the cycle busy rises
