@@ -12,3 +12,4 @@ all: place
 include flow/config.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/checks.mk
