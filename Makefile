@@ -7,9 +7,48 @@ BUILD   ?= build
 THREADS ?= 8
 
 .PHONY: all
-all: place
+all: resize
 
 include flow/config.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include flow/checks.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/kgrid.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+# -----------------------------------------------------------------------------
+# Model and sign-off groups on the sources
+# -----------------------------------------------------------------------------
+
+.PHONY: model-test function
+model-test:
+	$(PYTHON) -m pytest -q model
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Constraints on the placed database
+# -----------------------------------------------------------------------------
+
+.PHONY: early
+early: $(PNR)/4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR)/4_place.odb \
+	    --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	$(MAKE) model-test
+	$(MAKE) audit-selftest
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) early

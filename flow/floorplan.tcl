@@ -1,0 +1,284 @@
+# =============================================================================
+# floorplan.tcl
+# Outline, macros, keep-outs, taps and pins of kgrid
+# =============================================================================
+
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+
+# -----------------------------------------------------------------------------
+# Libraries and netlist
+# -----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_64x28.lef
+
+foreach lib $::env(LIBS_SS) {
+  read_liberty $lib
+}
+
+read_verilog $::env(NETLIST)
+link_design kgrid
+
+set dont_use [split [string trim [read [open $::env(DONT_USE)]]] "\n"]
+set_dont_use $dont_use
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Every object that the SDC names must exist, so its warnings stop the flow.
+tee -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
+if {[regexp -line {^.*(not found|STA-03[0-9][0-9]).*$} $sdc_log unmatched]} {
+  error "SDC names an object that the netlist lacks: $unmatched"
+}
+
+tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+if {[string trim $setup_log] ne ""} {
+  error "check_setup is not clean after reading the SDC:\n$setup_log"
+}
+
+# -----------------------------------------------------------------------------
+# Outline from the netlist area
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site_width  0.054
+set row_height  0.270
+set utilization $::env(TARGET_UTILIZATION)
+set aspect      $::env(ASPECT_RATIO)
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+
+# No core ring is used, since the M9 straps are the supply pins. The margin
+# leaves room for the edge pins and their access.
+set margin 1.08
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $margin}]
+set die_y1  [expr {$core_y1 + $margin}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, target utilization %.2f" \
+  $cell_area $macro_area $utilization]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_x1 $die_y1]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site asap7sc7p5t
+
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# Sample buffer rows
+# -----------------------------------------------------------------------------
+
+# place_macro puts the M4 pins on track, which moves a macro by up to half a
+# pitch. The north row is placed one pitch low so that it stays in the core.
+set pin_pitch 0.048
+
+# Banks 0 and 1 stand on the north edge, banks 2 and 3 on the south edge. Each
+# bank pair faces one pin channel, set 0 to its west and set 1 to its east.
+set channel $::env(CHANNEL_WIDTH)
+set bank_master [[ord::get_db] findMaster fakeram_256x64]
+set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set pair_width  [expr {2 * $bank_width + $channel}]
+
+set bank_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend bank_insts $inst
+  }
+}
+if {[llength $bank_insts] != 8} {
+  error "expected 8 fakeram_256x64 instances, found [llength $bank_insts]"
+}
+
+set channels {}
+foreach inst $bank_insts {
+  set name [$inst getName]
+  if {![regexp {set[^0-9]*([0-9]+)} $name -> set_index] ||
+      ![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
+    error "cannot read set and bank from $name"
+  }
+
+  set pair  [expr {$bank % 2}]
+  set north [expr {$bank < 2}]
+  set x [expr {$core_x0 + $pair * $pair_width + $set_index * ($bank_width + $channel)}]
+  set y [expr {$north ? $core_y1 - $bank_height - $pin_pitch : $core_y0}]
+
+  # Pins face the channel, and address and clock face the middle band
+  set orient [lindex [lindex {{MY R0} {R180 MX}} $north] $set_index]
+
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  puts [format "floorplan: %-50s bank %d set %d %-4s at (%.3f, %.3f)" $name $bank $set_index $orient $x $y]
+
+  if {$set_index == 0} {
+    set channel_x0 [expr {$x + $bank_width}]
+    set box [$inst getBBox]
+    lappend channels [list $channel_x0 [expr {double([$box yMin]) / $dbu}] \
+      [expr {$channel_x0 + $channel}] [expr {double([$box yMax]) / $dbu}] $north]
+  }
+}
+set rows_east [expr {$core_x0 + 2 * $pair_width}]
+
+# -----------------------------------------------------------------------------
+# Bin directory
+# -----------------------------------------------------------------------------
+
+# Both directory halves sit in the middle band between the two bank pairs,
+# beside the sequencer that reads them.
+set directory_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    lappend directory_insts $inst
+  }
+}
+if {[llength $directory_insts] != 2} {
+  error "expected 2 fakeram7_64x28 instances, found [llength $directory_insts]"
+}
+
+set band_y0 [expr {$core_y0 + $bank_height}]
+set band_y1 [expr {$core_y1 - $bank_height}]
+set directory_master [[ord::get_db] findMaster fakeram7_64x28]
+set directory_width  [expr {double([$directory_master getWidth]) / $dbu}]
+set directory_height [expr {double([$directory_master getHeight]) / $dbu}]
+set directory_gap    2.16
+set directory_x [expr {$core_x0 + $pair_width - $directory_width / 2}]
+set directory_y [expr {($band_y0 + $band_y1) / 2 - $directory_height - $directory_gap / 2}]
+set directory_y [expr {$core_y0 + round(($directory_y - $core_y0) / $row_height) * $row_height}]
+
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $directory_insts] {
+  place_macro -macro_name [$inst getName] -location [list $directory_x $directory_y] -orientation R0
+  puts [format "floorplan: %-50s R0   at (%.3f, %.3f)" [$inst getName] $directory_x $directory_y]
+  set directory_y [expr {$directory_y + $directory_height + $directory_gap}]
+}
+
+# -----------------------------------------------------------------------------
+# Macro legality
+# -----------------------------------------------------------------------------
+
+set macros [concat $bank_insts $directory_insts]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < round($core_x0 * $dbu) || [$box yMin] < round($core_y0 * $dbu) ||
+      [$box xMax] > round($core_x1 * $dbu) || [$box yMax] > round($core_y1 * $dbu)} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] &&
+        [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+
+# Channels and their mouths get soft blockages. Global placement keeps logic
+# out of them, while repair and hold buffers may still be legalized there.
+set mouth 4.32
+foreach entry $channels {
+  lassign $entry x0 y0 x1 y1 north
+  if {$north} {
+    set y0 [expr {$y0 - $mouth}]
+  } else {
+    set y1 [expr {$y1 + $mouth}]
+  }
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+  puts [format "floorplan: soft blockage (%.3f, %.3f) (%.3f, %.3f)" $x0 $y0 $x1 $y1]
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+set tap_master TAPCELL_ASAP7_75t_R
+if {$tap_master in $dont_use} {
+  error "$tap_master is not on the allowed list"
+}
+
+set macro_halo 1.08
+tapcell \
+  -distance 25 \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set west_pins  {s_axis_*}
+set east_pins  {m_axis_*}
+set south_pins {s_axil_* *_clk *_rst_n scan_*}
+
+set west_count  [llength [get_ports $west_pins]]
+set east_count  [llength [get_ports $east_pins]]
+set south_count [llength [get_ports $south_pins]]
+set side_count [expr {$west_count + $east_count + $south_count}]
+if {$side_count != [llength [get_ports *]]} {
+  error "[llength [get_ports *]] ports, of which only $side_count have a side"
+}
+
+# Sample pins enter between the macro rows, and the south pins stay east of
+# them. The regions are kept in the database, so that placement can place the
+# pins again once the cells have moved.
+set pin_regions [list \
+  [list $west_pins  left   [expr {$band_y0 + 1.0}] [expr {$band_y1 - 1.0}]] \
+  [list $east_pins  right  4.0                     [expr {$die_y1 - 4.0}]] \
+  [list $south_pins bottom [expr {$rows_east + 2.0}] [expr {$die_x1 - 4.0}]]]
+odb::dbStringProperty_create $block pin_regions $pin_regions
+
+foreach region $pin_regions {
+  lassign $region pattern edge from to
+  set_io_pin_constraint -pin_names $pattern -region [format "%s:%.3f-%.3f" $edge $from $to]
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "floorplan: utilization %.1f%% with taps, %d pins (west %d, east %d, south %d)" \
+  [expr {100.0 * $placed_area / ($core_width * $core_height)}] \
+  [llength [$block getBTerms]] $west_count $east_count $south_count]
+
+write_db $::env(PNR)/1_floorplan.odb
