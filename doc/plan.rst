@@ -25,8 +25,8 @@ yield-approved cell list, with ``core_clk`` at 1.06 GHz (943 ps).
 =======
 
 The block has nine units and the wrappers of the kit cells. They are listed in
-the table below with their planned cell counts for ``LANES`` = 4. The counts are
-planning estimates and are replaced by the figures of the first synthesis.
+the table below with the planned cell counts for ``LANES`` = 4. Section 12 gives
+the counts of the first synthesis and the lane count that they set.
 
 +---------------------+-------+------------------------------------------------+------------+
 | Unit                | Clock | Function                                       | Est. cells |
@@ -146,8 +146,8 @@ Each lane tests one candidate sample a cycle. A grid point costs its candidate
 count plus a fixed overhead of 4 cycles, and read conflicts between lanes on one
 bank are the only contention. With 1,024 samples spread evenly over the 16 x 16
 cells of the bin region, a point has on average 1,024 x 36 / 256 = 144
-candidates in its 36 cells. A tile then needs about 144 x 148 / 4 = 5,328
-cycles at four lanes, against 512 beats to load the next tile, so loading is
+candidates in its 36 cells. A tile then needs about 144 x 148 / 3 = 7,104
+cycles at three lanes, against 512 beats to load the next tile, so loading is
 hidden behind computation.
 
 4 Lane Pipeline
@@ -385,29 +385,32 @@ cell tables and not from a placed design.
 
 The outline is a rectangle of 3:2 (width to height) sized from 56% utilization,
 counting the synthesized standard cells and the macros over the core area. The
-planning figures are 7,000 um2 of standard cells and the macro area below::
+first synthesis at ``LANES`` = 3 (run 01 in ``runs/``) gives 7,658 um2 of
+standard cells, and the macros take the area below::
 
     sample buffer   8 x 16.72 x 42.0   =  5,617.9 um2
     bin directory   2 x 14.63 x  6.0   =    175.6 um2
     macros                             =  5,793.5 um2
-    standard cells (estimate)          =  7,000   um2
-    total                              = 12,793.5 um2
+    standard cells (synthesized)       =  7,658.2 um2
+    total                              = 13,451.7 um2
 
-    core area = 12,793.5 / 0.56        = 22,846   um2
-    width     = sqrt(1.5 x 22,846)     =    185.1 um
-    height    = 185.1 / 1.5            =    123.4 um
+    core area = 13,451.7 / 0.56        = 24,021   um2
+    width     = sqrt(1.5 x 24,021)     =    189.8 um
+    height    = 189.8 / 1.5            =    126.5 um
 
-The outline is fixed at RTL freeze from the synthesized netlist by the same
-arithmetic and does not grow after that. Until then 185 x 123 um is the
-estimate.
+The floorplan stage computes this from the netlist and rounds the sides to the
+placement grid, which gives a core of 189.972 x 126.630 um and a die of
+192.132 x 128.790 um with a 1.08 um margin. The outline is fixed at RTL freeze
+from the synthesized netlist by the same arithmetic and does not grow after
+that. The planning estimate had been 7,000 um2 of cells and 185 x 123 um.
 
-Outside the macros the core has 22,846 - 5,794 = 17,052 um2, and the standard
-cells fill 41% of it. Without the four pin channels (4 x 15 x 42 = 2,520 um2)
-they fill 48% of the remaining 14,532 um2. On this kit, scan insertion has
-added 11 to 13% of cell area and growth from the scan netlist to routing 8 to
-24% (*signoff help*, closing, sections Scan and asap7). At the high end of both
-the cells would fill about 67% of the free area, so timing repair must stay
-small.
+Outside the macros the core has 24,056 - 5,794 = 18,262 um2, and the
+synthesized cells fill 42% of it. Without the four pin channels
+(4 x 15 x 42 = 2,520 um2) they fill 49% of the remaining 15,742 um2. On this
+kit, scan insertion has added 11 to 13% of cell area and growth from the scan
+netlist to routing 8 to 24% (*signoff help*, closing, sections Scan and asap7).
+At the high end of both the cells would fill about 68% of the free area, so
+timing repair must stay small.
 
 9 Floorplan
 ===========
@@ -607,22 +610,29 @@ chains above.
 12 Sizing Result
 ================
 
-``LANES`` is 4 by default and may be 3 or 4. Four banks serve at most four
-different words a cycle, so a fifth lane would run below one candidate a cycle
-and reached only about 85% throughput in a cycle model (finding DR-6 of the
-kgrid Design Review). ``LANES`` is set once, at the first synthesis, to the
-value whose cell count, with the measured growth from synthesis to placement,
-comes nearest 50,000 placed cells.
+``LANES`` may be 3 or 4. Four banks serve at most four different words a cycle,
+so a fifth lane would run below one candidate a cycle and reached only about
+85% throughput in a cycle model (finding DR-6 of the kgrid Design Review).
+``LANES`` is set once, at the first synthesis, to the value whose cell count,
+with the measured growth from synthesis to placement, comes nearest 50,000
+placed cells.
 
-The estimate is given in the table below, from the unit counts of section 2.
+The first synthesis of both values is compared with the estimate in the table
+below (run 01 in ``runs/``).
 
-+-------+-----------------+---------------------------+
-| LANES | Estimated cells | Source                    |
-+=======+=================+===========================+
-| 3     | 41,900          | Section 2, one lane fewer |
-+-------+-----------------+---------------------------+
-| 4     | 50,400          | Section 2                 |
-+-------+-----------------+---------------------------+
++-------+-----------------+-------------------+
+| LANES | Estimated cells | Synthesized cells |
++=======+=================+===================+
+| 3     | 41,900          | 62,385            |
++-------+-----------------+-------------------+
+| 4     | 50,400          | 79,829            |
++-------+-----------------+-------------------+
 
-This section holds the estimate only. The measured count and the run that
-produced it replace it after the first synthesis.
+Both counts are above 50,000 before the growth from scan, repair and the clock
+tree, so the smaller one is nearer at any growth, and ``LANES`` is 3. The lane
+came to about 13,500 cells against 8,500 planned, because its fifteen stages
+carry re, im and the point index to the multiply and the Kogge-Stone carry
+trees that meet 943 ps are large. The writer's buffer takes a result from every
+lane in one cycle and came to 8,539 cells. The planned size of the block is
+corrected to the synthesized 62,385 cells. After placement and repair the block
+has 61,083 cells (run 03 in ``runs/``).
