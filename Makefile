@@ -50,5 +50,6 @@ ci:
 	$(MAKE) audit-selftest
 	$(MAKE) function
 	$(MAKE) place
+	$(MAKE) fourstate-rtl
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early
