@@ -1,0 +1,18 @@
+==============
+kgrid Runs
+==============
+
+Each run that decided something has a record in this folder. The table below
+gives the stage that each reached and its figures at SS (hold also at FF).
+
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| Run | Commit             | Stage    | WNS (ps) | TNS (ns) | Hold (ps)       | Overflow | DRC   | Area (um2) |
++=====+====================+==========+==========+==========+=================+==========+=======+============+
+| 01  | 68ea3d3            | synth    |          |          |                 |          |       | 13,312     |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 03  | b7654fe            | resize   | +2.5     | 0        | +29.6 / +9.9    |          |       | 14,091     |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+
+Run 02 is the mutant and coverage run, which has no layout. Area is the cell
+and macro area from Liberty for synthesis and OpenROAD's design area after
+placement.
