@@ -298,9 +298,10 @@ proc scan_enable_tree {leaf_fanout upper_fanout} {
     set drivers {}
     set index 0
     foreach group [scan_bisect $items $size] {
-      set name "scan_en_tree_${level}_${index}"
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # Instance and net take different names, since a Verilog netlist
+      # can't declare a net and an instance of one name.
+      set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_${index}"]
+      set net [odb::dbNet_create $block "scan_en_${level}_${index}"]
       [$buffer findITerm Y] connect $net
       set x 0
       set y 0

@@ -10,10 +10,13 @@ patience = 4
 # cfg_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/kgrid.v"
-odb   = "build/pnr/final.odb"
-gds   = "build/pnr/final.gds"
+synth = "$build/synth/kgrid.v"
+odb   = "$build/pnr/final.odb"
+gds   = "$build/pnr/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
