@@ -12,6 +12,7 @@ all: resize
 include flow/config.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include flow/checks.mk
 
 SIGNOFF        ?= signoff

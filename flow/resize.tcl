@@ -38,6 +38,10 @@ foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout -separation 1.0 $tie
 }
 
+# Every port that switches meets a buffer first, so the outside load and
+# driver see one cell and the paths inside start from a known slew.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -23,12 +23,6 @@ foreach lib $::env(SKEW_LIBS) {
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
-if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
-  read_spef $::env(SKEW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
-
 # Before the tree is built the clock ports drive every register directly.
 foreach clock {core_clk cfg_clk} {
   set sinks [llength [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms]]
@@ -37,7 +31,15 @@ foreach clock {core_clk cfg_clk} {
   }
 }
 
+# Clocks are propagated before the parasitics are estimated, or the clock
+# nets are left without wire load.
 set_propagated_clock [all_clocks]
+
+if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
+  read_spef $::env(SKEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Register clock pins

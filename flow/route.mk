@@ -1,0 +1,166 @@
+# =============================================================================
+# route.mk
+# Clock trees, routing, GDS, ECO and hand-off views
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+.PHONY: cts global route finish final gds eco
+
+cts:    $(PNR)/6_cts.odb
+global: $(PNR)/7_global.odb
+route:  $(PNR)/7_route.odb
+finish: $(PNR)/8_finish.odb
+final:  $(PNR)/final.odb
+gds:    $(PNR)/final.gds
+
+$(PNR)/6_cts.odb: flow/cts.tcl $(PNR)/5_resize.odb $(FLOW_SDC) $(DONT_USE)
+	@echo "$@"
+	@$(PNR_ENV) $(OPENROAD) -log $(PNR)/6_cts.log flow/cts.tcl
+
+$(PNR)/7_global.odb: flow/route.tcl $(PNR)/6_cts.odb
+	@echo "$@"
+	@$(PNR_ENV) ROUTE_STEP=global $(OPENROAD) -log $(PNR)/7_global.log flow/route.tcl
+
+$(PNR)/7_detailed.odb: $(PNR)/7_global.odb
+	@echo "$@"
+	@$(PNR_ENV) ROUTE_STEP=detailed $(OPENROAD) -log $(PNR)/7_detailed.log flow/route.tcl
+
+$(PNR)/7_route.odb: $(PNR)/7_detailed.odb
+	@echo "$@"
+	@$(PNR_ENV) ROUTE_STEP=fill $(OPENROAD) -log $(PNR)/7_route.log flow/route.tcl
+
+$(PNR)/8_finish.odb: flow/finish.tcl $(PNR)/7_route.odb
+	@echo "$@"
+	@$(PNR_ENV) FINISH_IN=7_route FINISH_OUT=8_finish $(OPENROAD) -log $(PNR)/8_finish.log flow/finish.tcl
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The ECO runs on the finished database only when asked for (make ECO=1), so
+# that the frozen flow rebuilds the same layout.
+ECO ?= 0
+
+eco: $(PNR)/9_eco.odb
+
+$(PNR)/9_eco.odb: flow/eco.tcl $(PNR)/8_finish.odb
+	@echo "$@"
+	@$(PNR_ENV) $(OPENROAD) -log $(PNR)/9_eco.log flow/eco.tcl
+
+ifeq ($(ECO),1)
+FINAL_STAGE := 9_eco
+else
+FINAL_STAGE := 8_finish
+endif
+
+$(PNR)/final.odb: $(PNR)/$(FINAL_STAGE).odb
+	cp $(PNR)/$(FINAL_STAGE).def $(PNR)/final.def
+	cp $(PNR)/$(FINAL_STAGE).spef $(PNR)/final.spef
+	cp $(PNR)/$(FINAL_STAGE).odb $@
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+KLAYOUT   ?= klayout
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+$(PNR)/final.gds: flow/gds.py $(PNR)/final.odb
+	@echo "$@"
+	$(KLAYOUT) -b -zz -r flow/gds.py \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(PNR)/final.def \
+	    -rd lef_files="$(STREAM_LEFS)" \
+	    -rd gds_files="$(CELL_GDS)" \
+	    -rd macros="$(MACROS)" \
+	    -rd top=$(DESIGN) \
+	    -rd out_file=$@ > $(PNR)/final_gds.log 2>&1 || { cat $(PNR)/final_gds.log; rm -f $@; false; }
+	@grep '^gds:' $(PNR)/final_gds.log
+
+# The stream must be refused when a kit library is missing and when the
+# DEF's top cell is not the design.
+.PHONY: gds-bad
+gds-bad: $(PNR)/final.odb
+	! $(KLAYOUT) -b -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(PNR)/final.def -rd lef_files="$(STREAM_LEFS)" \
+	    -rd gds_files="$(filter-out %_R_220121a.gds,$(CELL_GDS))" -rd macros="$(MACROS)" \
+	    -rd top=$(DESIGN) -rd out_file=$(PNR)/gds_bad.gds > $(PNR)/gds_bad_library.log 2>&1
+	grep -q 'ASAP7_75t_R has no layout' $(PNR)/gds_bad_library.log
+	! $(KLAYOUT) -b -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(PNR)/final.def -rd lef_files="$(STREAM_LEFS)" \
+	    -rd gds_files="$(CELL_GDS)" -rd macros="$(MACROS)" \
+	    -rd top=$(DESIGN)_top -rd out_file=$(PNR)/gds_bad.gds > $(PNR)/gds_bad_top.log 2>&1
+	grep -q 'the DEF has no cell $(DESIGN)_top' $(PNR)/gds_bad_top.log
+	@echo "gds-bad: the stream refused both faults"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+.PHONY: views views-gds views-lef views-netlist views-timing views-sdc
+
+views: views-gds views-lef views-netlist views-timing views-sdc
+
+VIEW_ENV = $(PNR_ENV) VIEWS='$(VIEWS)' FINAL_DB='$(PNR)/final.odb'
+
+views-gds: $(PNR)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(PNR)/final.gds $(VIEWS)/$(DESIGN).gds
+
+views-lef views-netlist: $(PNR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW=$(subst views-,,$@) $(OPENROAD) -log $(VIEWS)/$(subst views-,,$@).log flow/views.tcl
+
+# Liberty and SPEF are written in a session for each corner. With several
+# corners loaded, the fast view takes the slow clock-to-output and hides hold.
+views-timing: $(PNR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+	    case $$corner in \
+	        SS) libs='$(strip $(call corner_libs,SS))';; \
+	        TT) libs='$(strip $(call corner_libs,TT))';; \
+	        FF) libs='$(strip $(call corner_libs,FF))';; \
+	    esac; \
+	    $(VIEW_ENV) VIEW=timing VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	        $(OPENROAD) -log $(VIEWS)/timing_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+views-sdc: views-timing
+	for mode in func shift; do \
+	    $(VIEW_ENV) VIEW=sdc VIEW_MODE=$$mode VIEW_LIBS='$(strip $(call corner_libs,SS))' \
+	        $(OPENROAD) -log $(VIEWS)/sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Full sign-off
+# -----------------------------------------------------------------------------
+
+SIGNOFF_FULL := $(BUILD)/signoff/full
+AUDIT_FILES   = $(BUILD)/synth/kgrid.v $(wildcard $(PNR)/[0-9]_*.odb) $(PNR)/final.odb $(PNR)/final.def
+
+.PHONY: signoff-full audit-all
+
+audit-all: $(PNR)/final.odb
+	$(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE) $(AUDIT_FILES)
+	$(PYTHON) scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) $(PNR)/final.odb
+
+# The command and the project's own checks all run, and the target fails if
+# any one of them failed. The skew check is given the extracted SPEF, because
+# placement estimates leave its clock nets without wires.
+signoff-full: $(PNR)/final.gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-sim SCAN_DB=$(PNR)/final.odb || status=1; \
+	SKEW_SPEF=$(PNR)/final.spef $(MAKE) skew SKEW_DB=$(PNR)/final.odb || status=1; \
+	$(MAKE) audit-all || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
