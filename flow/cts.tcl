@@ -114,9 +114,9 @@ if {[llength $leaves] == 0} {
   error "core_clk has no leaf net with registers"
 }
 
-# Each SRAM gets a buffer of its own at its clock pin, hung on the nearest
-# leaf net, because the 20 to 45 um wire from a leaf to the pin broke the
-# 60 ps clock slew limit at TT.
+# Each SRAM gets a buffer of its own, placed among the registers of the
+# nearest leaf net, because the 20 to 45 um wire from a leaf to the pin broke
+# the 60 ps clock slew limit at TT. The buffer then drives that wire alone.
 set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_index 0
 foreach iterm $sram_pins {
@@ -128,6 +128,8 @@ foreach iterm $sram_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
+      set best_x $x
+      set best_y $y
       set best_distance $distance
     }
   }
@@ -137,7 +139,7 @@ foreach iterm $sram_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation $best_x $best_y
   $buffer setPlacementStatus PLACED
   incr sram_index
   puts [format "cts: %-50s on %-32s %.1f um from its registers" \
