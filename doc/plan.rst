@@ -398,11 +398,11 @@ standard cells, and the macros take the area below::
     width     = sqrt(1.5 x 24,021)     =    189.8 um
     height    = 189.8 / 1.5            =    126.5 um
 
-The floorplan stage computes this from the netlist and rounds the sides to the
-placement grid, which gives a core of 189.972 x 126.630 um and a die of
-192.132 x 128.790 um with a 1.08 um margin. The outline is fixed at RTL freeze
-from the synthesized netlist by the same arithmetic and does not grow after
-that. The planning estimate had been 7,000 um2 of cells and 185 x 123 um.
+Rounded to the placement grid, this gives a core of 189.972 x 126.630 um and a
+die of 192.132 x 128.790 um with a 1.08 um margin (run 03 in ``runs/``). The
+outline was fixed at RTL freeze (section 13) and does not grow. The floorplan
+stage takes it as a setting and reports the utilization that the netlist gives
+in it. The planning estimate had been 7,000 um2 of cells and 185 x 123 um.
 
 Outside the macros the core has 24,056 - 5,794 = 18,262 um2, and the
 synthesized cells fill 42% of it. Without the four pin channels
@@ -636,3 +636,14 @@ trees that meet 943 ps are large. The writer's buffer takes a result from every
 lane in one cycle and came to 8,539 cells. The planned size of the block is
 corrected to the synthesized 62,385 cells. After placement and repair the block
 has 61,083 cells (run 03 in ``runs/``).
+
+13 RTL Freeze
+=============
+
+The RTL is frozen at commit 68ea3d3. No report of the first full pass called
+for an RTL change: sign-off slack was met in every mode and corner on the first
+routed layout (run 04), line and branch coverage are 100%, and every surviving
+mutant has a written argument (run 02). The frozen outline is the core of
+189.972 x 126.630 um and the die of 192.132 x 128.790 um derived in section 8
+from the synthesized netlist of run 01. A later functional change is made as
+an ECO, with its RTL change as a patch and the frozen scripts left as they are.

@@ -43,9 +43,12 @@ if {[string trim $setup_log] ne ""} {
 }
 
 # -----------------------------------------------------------------------------
-# Outline from the netlist area
+# Outline
 # -----------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze from the synthesized netlist: cells and
+# macros over 56% utilization at 3:2, rounded to the site and row grid. It
+# never grows, so the netlist's utilization is only reported here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -61,14 +64,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width  0.054
-set row_height  0.270
-set utilization $::env(TARGET_UTILIZATION)
-set aspect      $::env(ASPECT_RATIO)
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # No core ring is used, since the M9 straps are the supply pins. The margin
 # leaves room for the edge pins and their access.
@@ -81,8 +79,8 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1  [expr {$core_x1 + $margin}]
 set die_y1  [expr {$core_y1 + $margin}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target utilization %.2f" \
-  $cell_area $macro_area $utilization]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * $utilization}]]
 puts [format "floorplan: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_x1 $die_y1]
 
@@ -171,6 +169,7 @@ set directory_height [expr {double([$directory_master getHeight]) / $dbu}]
 set directory_gap    2.16
 set directory_x [expr {$core_x0 + $pair_width - $directory_width / 2}]
 set directory_y [expr {($band_y0 + $band_y1) / 2 - $directory_height - $directory_gap / 2}]
+set row_height 0.270
 set directory_y [expr {$core_y0 + round(($directory_y - $core_y0) / $row_height) * $row_height}]
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $directory_insts] {

@@ -14,6 +14,7 @@ SETTINGS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "
 # Targets of the floorplan
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
+CORE_OUTLINE = ("189.972", "126.630")
 UTILIZATION = 0.56
 UTILIZATION_GROWTH = 0.08
 WEST_SHARE = 0.60
@@ -60,8 +61,8 @@ def check_settings():
         fail(f"cannot read the flow settings: {error}")
         return
     expected = {
-        "TARGET_UTILIZATION": str(UTILIZATION),
-        "ASPECT_RATIO": str(ASPECT_RATIO),
+        "CORE_WIDTH": CORE_OUTLINE[0],
+        "CORE_HEIGHT": CORE_OUTLINE[1],
         "SIGNAL_TOP_LAYER": SIGNAL_LAYERS[-1],
         "SCAN_CHAINS": str(SCAN_CHAINS),
     }
@@ -92,6 +93,8 @@ def check_outline(block, dbu):
     note(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
     if abs(aspect - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
         fail(f"core aspect {aspect:.3f}, target {ASPECT_RATIO}")
+    if (f"{width:.3f}", f"{height:.3f}") != CORE_OUTLINE:
+        fail(f"core {width:.3f} x {height:.3f} um, frozen outline {CORE_OUTLINE[0]} x {CORE_OUTLINE[1]} um")
 
     area = 0.0
     for inst in block.getInsts():
