@@ -53,3 +53,10 @@ ci:
 	$(MAKE) fourstate-rtl
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early
+
+# -----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: signoff-full
