@@ -110,8 +110,6 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(PNR)/9_eco_congestion.rpt
 detailed_route \
   -output_drc $::env(PNR)/9_eco_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $::env(SIGNAL_TOP_LAYER) \
   -verbose 1
 
 set antenna_violations [check_antennas]

@@ -96,9 +96,12 @@ def check_outline(block, dbu):
     if (f"{width:.3f}", f"{height:.3f}") != CORE_OUTLINE:
         fail(f"core {width:.3f} x {height:.3f} um, frozen outline {CORE_OUTLINE[0]} x {CORE_OUTLINE[1]} um")
 
+    # Filler cells are left out, so a finished layout reads like a placed one.
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.getName().startswith("FILLER"):
+            continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
     utilization = area / (width * height)
     note(f"utilization {100 * utilization:.1f}% (cells, taps and macros)")
@@ -176,7 +179,7 @@ def check_keepouts(block, dbu, channels):
         intruders = []
         for inst in block.getInsts():
             master = inst.getMaster()
-            if master.isBlock() or re.match(r"(TAPCELL|BUF|HB)", master.getName()):
+            if master.isBlock() or re.match(r"(TAPCELL|FILLER|BUF|HB)", master.getName()):
                 continue
             x, y = inst.getLocation()
             x = (x + master.getWidth() / 2) / dbu
