@@ -12,7 +12,14 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 | 03  | b7654fe            | resize   | +2.5     | 0        | +29.6 / +9.9    |          |       | 14,091     |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 04  | 8a662ee            | finish   | +7.8     | 0        | +7.3 (sign-off) | 0        | 0     | 14,570     |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 05  | 81f7b07            | finish   | +13.5    | 0        | -3.6 (sign-off, | 0        | 0     | 14,593     |
+|     |                    |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after
-placement.
+placement. WNS of runs 04 and 05 is the flow's extracted figure at SS, and
+hold the sign-off figure. DRC counts the router's violations and the kit deck's
+markers outside the stock rules.

@@ -9,9 +9,11 @@ the reference model in `model/`. Software sets the tile origins, the radius and
 the 48 kernel coefficients over AXI4-Lite on a clock of half the core rate.
 
 The block is implemented flat on ASAP7 under the yield-approved cell list at
-1.06 GHz (943 ps), with three lanes, ten SRAM macros and about 61,000 placed
-cells. It is **not signed off**: the flow ends at detailed placement, and the
-sign-off command has not yet been run on a routed layout.
+1.06 GHz (943 ps), with three lanes, ten SRAM macros and 67,044 placed cells
+after routing. The RTL is frozen at commit 68ea3d3. It is **not signed off**:
+the last whole sign-off run (run 05) ended SIGNOFF FAIL on static IR drop, one
+hold path from a scan input, pin slew and one clock pin's slew, which stand in
+`signoff/pending`.
 
 ![Placed kgrid block](runs/kgrid_placed.png)
 
@@ -22,35 +24,48 @@ band, and the lanes, crossbar and writer to the east.
 ## Targets and results
 
 The targets of the specification are compared with the measured figures in the
-table below. Each figure names its run record in `runs/` and the commit it was
-made on.
+table below. Each figure names its run record in `runs/` and the commit the run
+was made on. Figures of run 05 come from `signoff run signoff/kgrid.toml` on the
+routed layout, with parasitics extracted by the command. SRAM timing rests on
+typical-only views with a 10% derate, so paths through the SRAMs are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 943 ps | slack >= 0 at sign-off; >= -47 ps at placement | +2.5 ps after placement and repair (ideal clocks) | 03, b7654fe |
-| Hold at SS and FF | slack >= 0 | +29.6 ps (SS), +9.9 ps (FF) after placement | 03, b7654fe |
-| Throughput (`bench_throughput_pct`) | >= 90% | 100.5% on 8 tiles of 1,024 samples | 02, bb01148 |
-| Planned size | about 50,000 placed cells | 62,385 synthesized, 61,083 placed at LANES = 3 | 01, 68ea3d3; 03, b7654fe |
-| Outline | 3:2 from 56% utilization | 189.972 x 126.630 um core; 56.3% at floorplan, 58.5% placed | 03, b7654fe |
-| SLVT share | <= 32% of cells | 0% | 03, b7654fe |
-| Removed cells | none in any netlist or database | none in the synthesized netlist or the placed database | 03, b7654fe |
-| Line and branch coverage | >= 90% | 100% and 100% | 02, bb01148 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | 02, bb01148 |
-| Constraints (`signoff --early`) | pass | lock, placement, sdc, constrained, exceptions pass | 03, b7654fe |
-| Static IR drop | <= 2% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not run on a routed layout | |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +13.5 ps (func SS) | 05, 81f7b07 |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | -3.6 ps (FF), -2.2 ps (TT), one path from scan_in[1] | 05, 81f7b07 |
+| Setup at placement | >= -47 ps | +2.5 ps after repair (ideal clocks) | 03, b7654fe |
+| Throughput (`bench_throughput_pct`) | >= 90% | 100.5% on 8 tiles of 1,024 samples | 05, 81f7b07 |
+| Planned size | about 50,000 placed cells | 62,385 synthesized, 67,044 placed and routed, LANES = 3 | 01, 68ea3d3; 05, 81f7b07 |
+| Outline | 3:2 from 56% utilization, fixed at freeze | core 189.972 x 126.630 um, die 192.132 x 128.790 um; 60.7% after routing | 03, b7654fe; 05, 81f7b07 |
+| SLVT share | <= 32% of cells | 0.2% (113 cells) | 05, 81f7b07 |
+| Removed cells | none in any netlist or database | none (audit of the netlist, every stage database, final.odb and final.def) | 05, 81f7b07 |
+| Static IR drop | <= 2% per rail | 2.54% VDD, 2.45% VSS | 05, 81f7b07 |
+| Clock slew at TT | <= 60 ps | 72.1 ps on one of 7,553 clock pins | 05, 81f7b07 |
+| Pin slew | Liberty limits | 30 to 33 pins up to 374 ps against 320 ps | 05, 81f7b07 |
+| Skew between core_clk and cfg_clk | <= 30 ps (project target) | 6.0 ps (SS), 3.2 ps (FF) | 05, 81f7b07 |
+| Equivalence, rtl, gatesim, crossings | pass | pass | 05, 81f7b07 |
+| DRC, LVS, routing | no violation | 0, pass, 0 | 05, 81f7b07 |
+| Line and branch coverage | >= 90% | 100% and 100% | 05, 81f7b07 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | 05, 81f7b07 |
+| Scan shift simulation | every chain | 8 chains of 944 flops pass | 05, 81f7b07 |
+| Four-state reset simulation | no unknown control output | pass on RTL and netlist | 05, 81f7b07 |
+| Power on the workload, TT | | 91.0 mW | 05, 81f7b07 |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model, the RTL, the
+Closed: the specification (`doc/`), the reference model, the RTL (frozen), the
 self-checking testbench with its twelve runs, coverage and mutants, the cell
-list and audit, synthesis, the mode constraints, and the flow to detailed
-placement with timing met at SS and FF before the clock tree.
+list and audit, synthesis, the mode constraints, the flow from floorplan to
+GDS with both clock trees balanced, and every sign-off check but the four
+below.
 
-Open: clock tree synthesis, routing, GDS, the hand-off views, the full sign-off
-run in both modes, static IR drop, RTL freeze and the scan shift simulation on
-the final netlist. Six mutants survive with a written argument each
-(`runs/r02_mutants.rst`).
+Open, each with its figure in `signoff/pending`: static IR drop (the grid
+needs denser straps at the bin directories), one hold path from scan_in[1] at
+TT and FF, pin slew on about 30 long nets, and one clock pin's slew at TT. The
+ECO stage (`flow/eco.tcl`, `make ECO=1`) that repairs the last three has been
+written but has not yet given a sign-off run. The hand-off views
+(`make views`) are defined but have not been built. Six mutants survive with a
+written argument each (`runs/r02_mutants.rst`).
 
 ## Use
 
@@ -65,6 +80,8 @@ products go to `build/`.
 | `make ci` | The test command: model tests, audit self-test, `signoff --only lock,design,bench,coverage,mutants`, four-state RTL simulation, the flow through global placement, the floorplan check and its bad case, `signoff --early` |
 | `make synth` | Cell list and synthesis to `build/synth/kgrid.v` |
 | `make resize` | Floorplan, power grid, scan, placement, repair (`build/pnr/5_resize.odb`) |
+| `make gds` | Clock trees, routing, fill, final database and GDS (`build/pnr/final.gds`) |
+| `make signoff` | The whole flow to GDS, `signoff run`, and the project's own checks |
 | `make picture` | The layout picture of the placed block |
 | `make fourstate scan-sim skew` | The project's own four-state, scan shift and clock skew checks |
 | `python3 tests/gen_cases.py` | Regenerates the bench's cases in `tests/cases/` |
