@@ -43,11 +43,11 @@ proc report_slack {stage} {
 # Extracted parasitics
 # -----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_in.eco.spef
-read_spef -corner ss $stage_in.eco.spef
-read_spef -corner ff $stage_in.eco.spef
+# The finish stage's SPEF is read rather than extracted here, because
+# extract_parasitics drops the router's patches from the block, and the
+# detailed route below would then see the whole design as violations.
+read_spef -corner ss $stage_in.spef
+read_spef -corner ff $stage_in.spef
 report_slack "before"
 
 # -----------------------------------------------------------------------------
@@ -145,6 +145,7 @@ if {$removed > 0} {
 write_db $stage_out.odb
 write_def $stage_out.def
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_out.spef
 read_spef -corner ss $stage_out.spef
