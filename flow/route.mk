@@ -40,9 +40,10 @@ $(PNR)/8_finish.odb: flow/finish.tcl $(PNR)/7_route.odb
 # ECO
 # -----------------------------------------------------------------------------
 
-# The ECO runs on the finished database only when asked for (make ECO=1), so
-# that the frozen flow rebuilds the same layout.
-ECO ?= 0
+# The ECO repairs the last hold, slew and setup misses on the finished
+# database, with the frozen stages before it unchanged. ECO=0 takes the
+# finished database as it is.
+ECO ?= 1
 
 eco: $(PNR)/9_eco.odb
 
