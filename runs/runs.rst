@@ -17,6 +17,9 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 | 05  | 81f7b07            | finish   | +13.5    | 0        | -3.6 (sign-off, | 0        | 0     | 14,593     |
 |     |                    |          |          |          | FF)             |          |       |            |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 06  | 81f7b07 + ECO      | eco      | +13.5    | 0        | -3.8 (sign-off, | 0        |       |            |
+|     |                    |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after

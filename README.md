@@ -62,10 +62,12 @@ below.
 Open, each with its figure in `signoff/pending`: static IR drop (the grid
 needs denser straps at the bin directories), one hold path from scan_in[1] at
 TT and FF, pin slew on about 30 long nets, and one clock pin's slew at TT. The
-ECO stage (`flow/eco.tcl`, `make ECO=1`) that repairs the last three has been
-written but has not yet given a sign-off run. The hand-off views
-(`make views`) are defined but have not been built. Six mutants survive with a
-written argument each (`runs/r02_mutants.rst`).
+ECO stage (`flow/eco.tcl`, part of `make gds` and `make signoff`) ran once on
+run 05's database (run 06): under the flow's own parasitics it saw only 4 of
+the slew misses and none of the hold miss, and sign-off still reports both. The
+hand-off views (`make views`) are defined but have not been built, and
+`make signoff` has not yet run end to end from a clean checkout. Six mutants
+survive with a written argument each (`runs/r02_mutants.rst`).
 
 ## Use
 
