@@ -9,8 +9,7 @@ Run 06: First Timing ECO
 folder, with 10 threads. Its first attempt extracted parasitics on the routed
 database, which dropped the router's patches, and its detailed route met
 729,069 violations at 40% and was stopped. The ECO now reads the finish
-stage's SPEF (commit of this record's predecessor, "Read the finish stage's
-SPEF"), and the second attempt ran to the end.
+stage's SPEF (commit 3fa1f73), and the second attempt ran to the end.
 
 2 Result
 ========
