@@ -11,7 +11,8 @@ budgets were recomputed. Only faults that could be shown with a failing case
 were kept, and the plan was fixed for each of them.
 
 The findings are listed in the table below with the test or run that covers
-each. Runs are named by the testbench's ``+test`` argument.
+each. DR-13 was found by a second reading of the plan after the first full
+pass, and the loader was changed for it. Runs are named by the testbench's ``+test`` argument.
 
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 | ID    | Severity | Failing case                             | Fix                                  | Test or run                |
@@ -88,6 +89,14 @@ each. Runs are named by the testbench's ``+test`` argument.
 |       |          | two cycles later, so the last candidates |                                      |                            |
 |       |          | of a tile could read the new set or      |                                      |                            |
 |       |          | origin.                                  |                                      |                            |
++-------+----------+------------------------------------------+--------------------------------------+----------------------------+
+| DR-13 | high     | A tile loses its TLAST and is closed at  | After FLUSH the loader takes and     | framing                    |
+|       |          | 512 beats with part of the next tile.    | discards every beat up to and        |                            |
+|       |          | Upstream cannot withdraw the rest of     | including the next TLAST. These      |                            |
+|       |          | that tile, so after FLUSH its remaining  | beats need no origin and no free     |                            |
+|       |          | beats become a tile of their own at the  | buffer half.                         |                            |
+|       |          | next origin, and every later tile is one |                                      |                            |
+|       |          | origin behind.                           |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 
 2 Budgets

@@ -211,8 +211,20 @@ sample.
 When the 512th beat of a tile has no TLAST, the tile is closed with that beat
 and computed as usual. ERR_FRAMING and HOLD are set, and ``s_axis_tready``
 stays low until software writes CONTROL.FLUSH. FLUSH empties the origin queue
-and ends HOLD. The next beat then starts a new tile, which needs a new origin.
-This keeps a lost TLAST from shifting later tiles onto the wrong origins.
+and ends HOLD.
+
+The beats that follow belong to the tile whose TLAST was lost, and AXI4-Stream
+does not allow upstream to withdraw a beat that it offers. After FLUSH the
+loader therefore accepts and discards every beat up to and including the next
+TLAST beat. Discarded beats need no origin and no free buffer half, are not
+counted by the framing rule and set no error bit. The beat after that TLAST
+starts a new tile, which needs an origin pushed after FLUSH. This keeps a lost
+TLAST from shifting later tiles onto the wrong origins.
+
+The loader cannot tell whether the 512th beat was itself the last beat of its
+tile. If it was, the whole of the next tile is discarded. Software that sees
+ERR_FRAMING must therefore treat both the closed tile and the tile after it as
+lost. A core reset ends the discard.
 
 4 Grid Output Stream
 ====================
@@ -446,6 +458,9 @@ given in the table below.
 | Error bits, HOLD,    | Cleared                      | Untouched                    |
 | TILE_COUNT           |                              |                              |
 +----------------------+------------------------------+------------------------------+
+| Discard after a      | Ended                        | Untouched                    |
+| framing error        |                              |                              |
++----------------------+------------------------------+------------------------------+
 | RADIUS_SQ, kernel    | Kept                         | Kept                         |
 | table, ORIGIN        |                              |                              |
 +----------------------+------------------------------+------------------------------+
@@ -465,7 +480,8 @@ of the next tile.
 
 Origin pushes, FLUSH and CLEAR_ERRORS cross from the cfg side to the core side
 as toggles. Both ends of each toggle are reset by ``core_rst_n`` alone, so a
-cfg reset neither creates nor loses such an event. A write whose address and
+cfg reset neither creates nor loses such an event, and a core reset leaves no
+event pending, whatever the number of writes before either reset. A write whose address and
 data were both accepted before ``cfg_rst_n`` fell has taken effect even if its
 response is dropped. A write that has only its address or only its data
 accepted changes nothing.

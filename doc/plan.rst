@@ -99,6 +99,12 @@ entry, the loader drops ``s_axis_tready`` for one cycle for each entry beyond
 the first. After TLAST it writes every remaining entry, zero counts included,
 so that no entry survives from an earlier tile.
 
+A tile that reaches 512 beats without TLAST is closed with its 512th beat, and
+the loader holds ``s_axis_tready`` low until FLUSH. It then takes the rest of
+the broken tile, up to and including its TLAST beat, and drops these beats
+before the skid buffer. They need neither an origin nor a free half, and a core
+reset ends the discard.
+
 3.2 Half Swap
 -------------
 
@@ -281,7 +287,9 @@ The block has the two modes listed in the table below.
 
 The flow's own constraints leave ``scan_en`` free. With the test enable held at
 1, OpenSTA passes no clock edge through the lane and loader gates, and their
-flops would get no hold repair in shift mode.
+flops would get no hold repair in shift mode. Sign-off's shift mode does time
+them through the gates on the extracted layout. In run 05 its shift hold report
+at SS ends on lane flops clocked through ``g_lane[0].clock_gate.icg``.
 
 Scan shift runs on eight balanced chains that cover every flop of both domains.
 The flow swaps each flop for its scan twin (SDFHx, which has only QN) after the
@@ -488,10 +496,12 @@ tracks for 119 pins.
 -------------------------
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2
-rails along the cell rows, straps on M5 and M6 over the standard-cell area, a
-macro grid that joins the macro supply pins on M4 to M5, and a mesh on M8 and
-M9 whose M9 straps are the supply pins of the block. The strap pitches are
-sized in the power grid script from the power estimate.
+rails along the cell rows, straps on M5 and M6 at 5.4 um and on M7 at 10.8 um
+over the standard-cell area, a mesh on M8 and M9 whose M9 straps are the supply
+pins of the block, and a macro grid over each SRAM. The macro grid has M5 and
+M6 straps at 2.16 um, which join the macro supply pins on M4 to the core M7
+straps. Without it, a bin directory drew its current through a single M6 strap
+and dropped 2.5% (run 05).
 
 Static IR drop is limited to 2% per rail. It is judged at the typical corner
 (0.7 V), so each of VDD and VSS may drop 14 mV. The block is flat, and the whole

@@ -174,6 +174,7 @@ class Tile:
     errors: int = 0
     beats: int = 0
     framing: bool = False
+    first: int = 0
 
 
 def load_tile(beats, origin):
@@ -213,15 +214,24 @@ def load_tile(beats, origin):
 
 
 def split_stream(beats, origins):
-    """Tiles of a beat stream, each with the next origin."""
+    """Tiles of a beat stream, each with the next origin.
+
+    After a tile closed by the framing rule, the beats up to and including the
+    next TLAST are discarded and take no origin. The origins are those that the
+    tiles take, so origins emptied by FLUSH are not listed."""
     tiles = []
     position = 0
     for origin in origins:
         if position >= len(beats):
             break
         tile = load_tile(beats[position:], origin)
+        tile.first = position
         position += tile.beats
         tiles.append(tile)
+        if tile.framing:
+            while position < len(beats) and not beats[position].last:
+                position += 1
+            position += 1
     return tiles
 
 

@@ -127,14 +127,45 @@ def test_half_keep_without_last_drops_the_beat():
     assert len(tile.samples) == 2
 
 
+def full_beats(count, word):
+    return [km.Beat(word | (word << 64)) for _ in range(count)]
+
+
 def test_framing_closes_at_512_beats():
     good = km.pack_sample(25 << 7, 35 << 7, 1, 1)
-    beats = [km.Beat(good | (good << 64)) for _ in range(600)]
+    beats = full_beats(600, good)
     beats[-1].last = True
+    beats += km.beats_from_samples([good] * 9)
     tiles = km.split_stream(beats, [(20, 30), (20, 30)])
     assert tiles[0].framing and tiles[0].errors == km.ERR_FRAMING
     assert len(tiles[0].samples) == km.MAX_SAMPLES
-    assert tiles[1].beats == 88 and not tiles[1].errors
+    assert tiles[1].first == 600 and tiles[1].beats == 5
+    assert not tiles[1].framing and not tiles[1].errors
+
+
+def test_discard_runs_to_tlast_without_counting():
+    good = km.pack_sample(25 << 7, 35 << 7, 1, 1)
+    outside = km.pack_sample(0, 0, 1, 1)
+    # 512 closing beats, then 700 discarded beats with errors that must not count
+    beats = full_beats(512 + 700, good)
+    beats[520] = km.Beat(outside | (outside << 64))
+    beats[530].keep = 0x0F0F
+    beats[-1].last = True
+    beats += km.beats_from_samples([good] * 4)
+    tiles = km.split_stream(beats, [(20, 30), (20, 30), (20, 30)])
+    assert len(tiles) == 2
+    assert tiles[1].first == 512 + 700
+    assert tiles[1].errors == 0 and len(tiles[1].samples) == 4
+
+
+def test_tile_after_a_512_beat_tile_is_discarded():
+    good = km.pack_sample(25 << 7, 35 << 7, 1, 1)
+    lost = full_beats(512, good)
+    other = km.pack_sample(45 << 7, 55 << 7, 1, 1)
+    beats = lost + km.beats_from_samples([good] * 40) + km.beats_from_samples([other] * 6)
+    tiles = km.split_stream(beats, [(20, 30), (40, 50)])
+    assert [tile.first for tile in tiles] == [0, 512 + 20]
+    assert tiles[1].origin == (40, 50) and len(tiles[1].samples) == 6
 
 
 def test_empty_window_points():

@@ -119,32 +119,44 @@ module kgrid_loader (
 
     logic       in_tile;
     logic [8:0] beat_count;
+    logic       discard;
+    logic       tile_take;
     logic       input_overrun;
     logic       input_end;
     logic       input_two;
     logic       input_one;
+    logic       framing_event;
     logic       in_tile_next;
     logic       hold_next;
+    logic       discard_next;
 
+    // After a framing error the rest of the broken tile is taken and dropped
+    // here, up to and including its TLAST beat. These beats never enter the
+    // skid buffer, so they need no origin and no free half.
     assign input_take = s_axis_tvalid && s_axis_tready;
+    assign tile_take = input_take && !discard;
     assign input_overrun = !s_axis_tlast && beat_count == TILE_BEATS_LAST;
     assign input_end = s_axis_tlast || input_overrun;
     assign input_two = s_axis_tkeep == 16'hffff;
     assign input_one = s_axis_tkeep == 16'h00ff && s_axis_tlast;
+    assign framing_event = tile_take && input_overrun;
 
-    assign in_tile_next = input_take ? !input_end : in_tile;
-    assign hold_next = (input_take && input_overrun) || (hold && !flush_pending);
+    assign in_tile_next = tile_take ? !input_end : in_tile;
+    assign hold_next = framing_event || (hold && !flush_pending);
+    assign discard_next = framing_event || (discard && !(input_take && s_axis_tlast));
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             in_tile <= 1'b0;
             beat_count <= 9'd0;
             hold <= 1'b0;
+            discard <= 1'b0;
         end
         else begin
             in_tile <= in_tile_next;
             hold <= hold_next;
-            if (input_take) begin
+            discard <= discard_next;
+            if (tile_take) begin
                 beat_count <= input_end ? 9'd0 : beat_count + 9'd1;
             end
         end
@@ -163,7 +175,7 @@ module kgrid_loader (
 
     // A FLUSH that meets a first beat lets the beat take the head entry and
     // then empties the queue.
-    assign queue_pop = input_take && !in_tile;
+    assign queue_pop = tile_take && !in_tile;
     assign level_kept = flush_pending ? 2'd0 : queue_level - {1'b0, queue_pop};
     assign level_next = level_kept + {1'b0, origin_pending};
 
@@ -210,8 +222,8 @@ module kgrid_loader (
     logic         spare_valid_next;
 
     assign main_load = !main_valid || check_ready;
-    assign spare_load = input_take && (spare_valid || !main_load);
-    assign spare_valid_next = main_load ? spare_valid && input_take : spare_valid || input_take;
+    assign spare_load = tile_take && (spare_valid || !main_load);
+    assign spare_valid_next = main_load ? spare_valid && tile_take : spare_valid || tile_take;
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -220,7 +232,7 @@ module kgrid_loader (
         end
         else begin
             if (main_load) begin
-                main_valid <= spare_valid || input_take;
+                main_valid <= spare_valid || tile_take;
             end
             spare_valid <= spare_valid_next;
         end
@@ -278,12 +290,12 @@ module kgrid_loader (
     // half. Every term is taken after this edge, because the gated clock may
     // not tick again to raise the ready later.
     assign first_ready = pipeline_empty
-        && !input_take
+        && !tile_take
         && !finishing_next
         && level_next != 2'd0
         && !set_busy_next[load_set_next];
 
-    assign ready_next = !hold_next && (in_tile_next ? !spare_valid_next : first_ready);
+    assign ready_next = !hold_next && (discard_next || (in_tile_next ? !spare_valid_next : first_ready));
 
     always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -616,7 +628,7 @@ module kgrid_loader (
             err_region <= region_event || (err_region && !clear_pending);
             err_order <= order_event || (err_order && !clear_pending);
             err_keep <= keep_event || (err_keep && !clear_pending);
-            err_framing <= (input_take && input_overrun) || (err_framing && !clear_pending);
+            err_framing <= framing_event || (err_framing && !clear_pending);
             if (tile_done) begin
                 tile_count <= tile_count + 16'd1;
             end

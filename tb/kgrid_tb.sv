@@ -30,6 +30,8 @@ module kgrid_tb;
 
   localparam int APART_LEADS [4] = '{1, 4, -1, -4};
 
+  localparam logic [31:0] STALE_ORIGIN = 32'h0155_0155;
+
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -285,18 +287,22 @@ module kgrid_tb;
   // Stream monitor
   // ---------------------------------------------------------------------------
 
-  bit          checks_on;
-  bit          core_reset_seen;
-  bit          expect_tready_low;
-  int          tiles_started;
-  int          expect_tile;
-  int          expect_point;
-  int          beats_accepted;
-  int          words_received;
-  int          phase_seen;
-  bit          m_pending;
-  logic [63:0] m_pending_data;
-  logic        m_pending_last;
+  bit           checks_on;
+  bit           core_reset_seen;
+  bit           expect_tready_low;
+  bit           watch_ready_rise;
+  real          ready_rise_time;
+  int           tiles_started;
+  int           expect_tile;
+  int           expect_point;
+  int           beats_accepted;
+  int           words_received;
+  int           phase_seen;
+  bit           s_pending;
+  logic [144:0] s_pending_beat;
+  bit           m_pending;
+  logic [63:0]  m_pending_data;
+  logic         m_pending_last;
 
   always @(posedge core_clk) begin
     cycle++;
@@ -307,6 +313,17 @@ module kgrid_tb;
         fail("s_axis_tready or m_axis_tvalid high in core reset");
       if (expect_tready_low && s_axis_tready)
         fail("s_axis_tready high during HOLD");
+      if (watch_ready_rise && s_axis_tready) begin
+        ready_rise_time  = $realtime;
+        watch_ready_rise = 1'b0;
+      end
+
+      // The source itself must keep an offered beat until it is taken.
+      if (s_pending && core_rst_n && core_reset_seen
+          && (!s_axis_tvalid || {s_axis_tlast, s_axis_tkeep, s_axis_tdata} !== s_pending_beat))
+        fail("sample beat withdrawn or changed before s_axis_tready");
+      s_pending      = s_axis_tvalid && !s_axis_tready;
+      s_pending_beat = {s_axis_tlast, s_axis_tkeep, s_axis_tdata};
 
       if (s_axis_tvalid && s_axis_tready) begin
         source_taken = 1'b1;
@@ -637,13 +654,6 @@ module kgrid_tb;
       @(posedge core_clk);
   endtask
 
-  function automatic logic [31:0] expected_errors(int first, int last);
-    logic [31:0] bits = 0;
-    for (int tile = first; tile < last; tile++)
-      bits |= tile_errors(tile);
-    return bits;
-  endfunction
-
   task automatic final_status(int tiles, logic [31:0] errors);
     wait_idle();
     status_expect(STATUS_USED, {16'(tiles), 16'h0000} | errors, "final");
@@ -844,43 +854,70 @@ module kgrid_tb;
 
   task automatic run_framing();
     logic [31:0] status;
-    int          pause;
-    int          resume;
-    pause  = int'(param(0));
-    resume = int'(param(1));
+    int          held;
+    int          discard_end;
+    int          discard_half;
+    real         discard_done_time;
+    held         = int'(param(0));
+    discard_end  = int'(param(1));
+    discard_half = (held + discard_end) / 2;
     load_kernel_set(0, 1'b0);
     sink_ready_pct = 100;
 
+    // Origins of tiles A, B and C queued ahead
     push_origin(0);
-    push_origin(1);
+    write_expect(ADDR_ORIGIN, param(2), 4'hF, OKAY, "ORIGIN of tile B");
     @(posedge core_clk);
-    source_stop = pause;
+    source_stop = beat_total;
     read_status(status);
     while ((status & QUEUE_LEVEL) == 32'h4)
       read_status(status);
-    write_expect(ADDR_ORIGIN, param(2), 4'hF, OKAY, "ORIGIN of the tile after the lost TLAST");
+    write_expect(ADDR_ORIGIN, origin_of(1), 4'hF, OKAY, "ORIGIN of tile C ahead of the framing error");
 
+    // HOLD with the next beat offered
     read_status(status);
     while ((status & HOLD) == 0)
       read_status(status);
-    if (source_next != pause)
-      fail($sformatf("HOLD seen after beat %0d, expected at beat %0d", source_next, pause));
     expect_tready_low = 1'b1;
-    status_expect(HOLD | ERR_FRAMING | QUEUE_LEVEL, HOLD | ERR_FRAMING | 32'h2, "HOLD after 512 beats");
-    wait_tiles(2);
+    if (source_next != held || !s_axis_tvalid)
+      fail($sformatf("beat %0d offered in HOLD, expected beat %0d held valid", source_next, held));
+    status_expect(HOLD | ERR_FRAMING | QUEUE_LEVEL, HOLD | ERR_FRAMING | 32'h4, "HOLD after 512 beats");
+    wait_tiles(1);
     repeat (50)
       @(posedge core_clk);
-    status_expect(HOLD | QUEUE_LEVEL, HOLD | 32'h2, "HOLD waits for FLUSH");
+    status_expect(STATUS_USED, {16'd1, 16'h0000} | HOLD | tile_errors(0) | 32'h4, "HOLD waits for FLUSH");
+    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS in HOLD");
+    status_expect(ERRORS | HOLD, HOLD, "HOLD kept through CLEAR_ERRORS");
+    if (source_next != held || !s_axis_tvalid)
+      fail($sformatf("beat %0d taken or withdrawn in HOLD", held));
     expect_tready_low = 1'b0;
 
+    // Discard of the rest of tile B with the queue empty
     write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH");
-    status_expect(HOLD | QUEUE_LEVEL | ERR_FRAMING, ERR_FRAMING, "after FLUSH");
-    @(posedge core_clk);
-    source_next = resume;
-    run_stream(0, 100, 2, tile_total);
-    final_status(tile_total, expected_errors(0, tile_total));
-    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS");
-    status_expect(ERRORS | HOLD, 0, "errors cleared");
+    status_expect(HOLD | QUEUE_LEVEL | ERRORS, 0, "after FLUSH");
+    for (int wait_cycles = 0; wait_cycles < 200 && source_next < discard_half; wait_cycles++)
+      @(posedge core_clk);
+    if (source_next < discard_half)
+      fail($sformatf("discard stopped at beat %0d with the origin queue empty", source_next));
+
+    // An origin pushed during the discard belongs to tile C.
+    fork
+      begin
+        wait (source_next >= discard_end);
+        discard_done_time = $realtime;
+      end
+      push_origin(1);
+    join
+    if (write_time >= discard_done_time)
+      fail("ORIGIN of tile C was accepted after the discard had ended");
+    $display("discard of beats %0d to %0d ended %0d core cycles after the ORIGIN of tile C", held, discard_end - 1,
+             core_cycles(write_time, discard_done_time));
+    wait (tiles_started >= 2);
+    if (words_received > WORDS_PER_TILE)
+      fail($sformatf("%0d words out before tile C started, 144 expected at most", words_received));
+    push_origin(2);
+    wait_tiles(tile_total);
+    final_status(tile_total, 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -968,11 +1005,17 @@ module kgrid_tb;
 
   task automatic run_core_reset();
     logic [1:0]  response;
+    logic [1:0]  read_response;
+    logic [31:0] status;
     real         release_time;
     int          resume_tile;
     resume_tile = int'(param(1));
     load_kernel_set(0, 1'b0);
     sink_ready_pct = 100;
+
+    // Toggles left odd by one FLUSH and five ORIGIN writes, so that a toggle
+    // that survives the reset on one side only shows up as an event.
+    write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH before the first origin");
     fork
       feed_origins(0, resume_tile);
     join_none
@@ -981,6 +1024,9 @@ module kgrid_tb;
     wait_tiles(1);
     status_expect(ERR_REGION | CORE_RESET | BUSY, ERR_REGION | BUSY, "before core reset");
     wait_beat(int'(param(0)));
+    push_origin(0);
+    push_origin(1);
+    status_expect(QUEUE_LEVEL | CORE_RESET, 32'h4, "stale origins queued before core reset");
     if (expect_tile >= resume_tile - 1)
       fail("the traffic ended before the core reset");
 
@@ -1007,19 +1053,37 @@ module kgrid_tb;
     @(negedge core_clk);
     fork
       axil_write(ADDR_ORIGIN, origin_of(resume_tile), 4'hF, response);
+      axil_read(ADDR_STATUS, status, read_response);
       begin
         @(posedge core_clk);
         source_stop = tile_end[resume_tile];
         @(negedge core_clk);
-        core_rst_n   = 1'b1;
-        sink_block   = 1'b0;
-        release_time = $realtime + period_ns / 2.0;
+        core_rst_n       = 1'b1;
+        watch_ready_rise = 1'b1;
+        sink_block       = 1'b0;
+        release_time     = $realtime + period_ns / 2.0;
       end
     join
     if (response !== OKAY)
       fail($sformatf("ORIGIN write in the first cycle after core reset got %b", response));
     $display("ORIGIN accepted %0d core cycles after core_rst_n was sampled high",
              core_cycles(release_time, write_time));
+
+    // The read shares the write's accepting edge, so it shows the queue before the push.
+    if (read_response !== OKAY || read_time != write_time || (status & STATUS_USED) !== 0)
+      fail($sformatf("STATUS beside the first ORIGIN write after core reset is %08h (%b), %0d core cycles apart",
+                     status, read_response, core_cycles(write_time, read_time)));
+
+    // A flop that sees the push can rise two core edges after the write is accepted at the earliest.
+    for (int wait_cycles = 0; wait_cycles < 50 && watch_ready_rise; wait_cycles++)
+      @(posedge core_clk);
+    if (watch_ready_rise)
+      fail("s_axis_tready stays low after the ORIGIN push that follows core reset");
+    else if (core_cycles(write_time, ready_rise_time) < 2)
+      fail($sformatf("s_axis_tready rose %0d core cycles after the ORIGIN write, before its push",
+                     core_cycles(write_time, ready_rise_time)));
+    watch_ready_rise = 1'b0;
+    $display("s_axis_tready rose %0d core cycles after the ORIGIN write", core_cycles(write_time, ready_rise_time));
 
     check_kernel_set(0, "after core reset");
     run_stream(0, 100, resume_tile + 1, tile_total);
@@ -1034,23 +1098,35 @@ module kgrid_tb;
     logic [31:0] status;
     logic [1:0]  write_resp;
     logic [1:0]  read_resp;
+    logic [31:0] level_before;
     real         release_time;
     int          beats_before;
+    int          started_before;
     load_kernel_set(0, 1'b0);
     sink_ready_pct = 100;
+
+    // One FLUSH and five ORIGIN writes leave both toggles at 1. Two origins
+    // are queued at the reset, because a false FLUSH and a false push together
+    // would leave a queue of one unchanged.
+    write_expect(ADDR_ORIGIN, STALE_ORIGIN, 4'hF, OKAY, "stale ORIGIN");
+    write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH of the stale origin");
+    status_expect(QUEUE_LEVEL, 0, "queue after FLUSH");
     fork
-      feed_origins(0, 2);
+      feed_origins(0, 3);
     join_none
     @(posedge core_clk);
-    source_stop = tile_end[2];
+    source_stop = tile_end[3];
     wait_beat(int'(param(0)));
     while (write_lock)
       @(posedge core_clk);
 
     // Reset with a write response pending
-    write_request(ADDR_ORIGIN, origin_of(2), 4'hF);
-    repeat (3)
-      @(posedge cfg_clk);
+    write_request(ADDR_ORIGIN, origin_of(3), 4'hF);
+    read_status(status);
+    level_before   = status & QUEUE_LEVEL;
+    started_before = tiles_started;
+    if (level_before !== 32'h4)
+      fail($sformatf("QUEUE_LEVEL before cfg reset is %0d, expected 2", level_before >> 1));
     if (!s_axil_bvalid)
       fail("no write response for the ORIGIN write before cfg reset");
     @(negedge core_clk);
@@ -1088,8 +1164,15 @@ module kgrid_tb;
     if (write_resp !== OKAY || read_resp !== OKAY)
       fail($sformatf("first accesses after cfg reset got %b and %b", write_resp, read_resp));
 
+    // The origins of tiles 2 and 3 must still be queued, neither flushed nor pushed twice.
+    if (tiles_started != started_before)
+      fail("a tile started during cfg reset, so the queue level cannot be compared");
+    else if ((status & QUEUE_LEVEL) !== level_before)
+      fail($sformatf("QUEUE_LEVEL after cfg reset is %0d, %0d before", (status & QUEUE_LEVEL) >> 1,
+                     level_before >> 1));
+
     check_kernel_set(0, "after cfg reset");
-    run_stream(0, 100, 3, tile_total);
+    run_stream(0, 100, 4, tile_total);
     final_status(tile_total, 0);
   endtask
 
@@ -1184,11 +1267,12 @@ module kgrid_tb;
   //   random        random tiles, origins at the grid edges, random kernel and radius, gaps on both streams
   //   sparse        empty windows, one-sample tile, bin jumps, crowded bins, sparse throughput (DR-1, DR-5)
   //   errors        REGION, ORDER and KEEP errors, all-dropped tile, STATUS and register rules, AW and W apart (DR-1)
-  //   framing       lost TLAST closes the tile at 512 beats, HOLD until FLUSH (DR-7)
+  //   framing       lost TLAST closes the tile at 512 beats, HOLD until FLUSH, rest of the tile discarded (DR-7)
   //   backpressure  long and random stalls of m_axis_tready
   //   kernel_busy   RADIUS_SQ and KERNEL writes while busy and at the cycle busy rises
-  //   core_reset    core_rst_n alone in mid-traffic, ORIGIN write in the first cycle after
-  //   cfg_reset     cfg_rst_n alone in mid-traffic with a response pending, access in the first cycle after
+  //   core_reset    core_rst_n alone in mid-traffic with odd toggles, ORIGIN write in the first cycle after
+  //   cfg_reset     cfg_rst_n alone in mid-traffic with odd toggles and a response pending, access in the first
+  //                 cycle after
   //   phases        ORIGIN pushes around the pop and error beats on both cfg_clk phases (DR-2)
   //   arith         radius edge, r squared 6.25, segment ends, full-scale accumulate (DR-3, DR-4)
   //   back_to_back  consecutive tiles with far origins and dense last bins (DR-12)
@@ -1206,12 +1290,15 @@ module kgrid_tb;
     core_reset_seen   = 1'b0;
     cfg_reset_seen    = 1'b0;
     expect_tready_low = 1'b0;
+    watch_ready_rise  = 1'b0;
+    ready_rise_time   = -1.0;
     tiles_started     = 0;
     expect_tile       = 0;
     expect_point      = 0;
     beats_accepted    = 0;
     words_received    = 0;
     phase_seen        = -1;
+    s_pending         = 1'b0;
     m_pending         = 1'b0;
     b_pending         = 1'b0;
     r_pending         = 1'b0;

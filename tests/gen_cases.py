@@ -49,6 +49,16 @@ class Case:
                                special=special_beat, phase=phase, count=len(beats)))
         return len(self.tiles) - 1
 
+    def add_stream(self, beats, origins):
+        """Append beats and the tiles that the model finds in them."""
+        base = len(self.beats)
+        self.beats.extend(beats)
+        tiles = km.split_stream(beats, origins)
+        for tile in tiles:
+            self.tiles.append(dict(first=base + tile.first, origin=tile.origin, kernel_set=0, alt_set=0,
+                                   special=None, phase=0, count=tile.beats))
+        return tiles
+
     def write(self):
         grid = []
         records = []
@@ -265,22 +275,22 @@ def framing():
     generator = random.Random(505)
     case = Case("framing")
     case.add_set(km.RADIUS_SQ_MAX, KB)
-    origin_a, origin_b, origin_c, origin_d, origin_e = (70, 70), (100, 100), (112, 100), (124, 100), (300, 20)
+    origin_a, origin_b, origin_c, origin_d = (100, 100), (110, 100), (300, 40), (40, 300)
 
-    case.add_tile(km.beats_from_samples(random_tile_words(generator, origin_a, 400)), origin_a)
-    lost = km.beats_from_samples(random_tile_words(generator, origin_b, 600))
+    # Tile A loses its TLAST, so the framing rule closes it inside tile B.
+    lost = km.beats_from_samples(random_tile_words(generator, origin_a, 600))
     lost[-1].last = False
-    follow = km.beats_from_samples(random_tile_words(generator, origin_c, 600))
-    merged_first = len(case.beats)
-    case.beats.extend(lost + follow)
-    case.tiles.append(dict(first=merged_first, origin=origin_b, kernel_set=0, alt_set=0, special=None,
-                           phase=0, count=km.MAX_BEATS))
-    resume = len(case.beats)
-    case.add_tile(km.beats_from_samples(random_tile_words(generator, origin_d, 300)), origin_d)
-    case.add_tile(km.beats_from_samples(random_tile_words(generator, origin_e, 77)), origin_e)
-    case.params[0] = merged_first + km.MAX_BEATS
-    case.params[1] = resume
-    case.params[2] = km.origin_word(*origin_c)
+    rest = km.beats_from_samples(random_tile_words(generator, origin_b, 600))
+    next_c = km.beats_from_samples(random_tile_words(generator, origin_c, 300))
+    next_d = km.beats_from_samples(random_tile_words(generator, origin_d, 77))
+    tiles = case.add_stream(lost + rest + next_c + next_d, [origin_a, origin_c, origin_d])
+
+    discard_end = len(lost) + len(rest)
+    assert [tile.first for tile in tiles] == [0, discard_end, discard_end + len(next_c)]
+    assert tiles[0].framing and tiles[0].beats == km.MAX_BEATS < discard_end
+    case.params[0] = km.MAX_BEATS
+    case.params[1] = discard_end
+    case.params[2] = km.origin_word(*origin_b)
     case.write()
 
 
@@ -338,7 +348,8 @@ def cfg_reset():
     generator = random.Random(909)
     case = Case("cfg_reset")
     case.add_set(km.RADIUS_SQ_MAX, KB)
-    for origin, count in [((300, 300), 500), ((312, 300), 900), ((324, 300), 700), ((336, 300), 120)]:
+    for origin, count in [((300, 300), 500), ((312, 300), 900), ((324, 300), 700), ((336, 300), 120),
+                          ((348, 300), 60)]:
         case.add_tile(km.beats_from_samples(random_tile_words(generator, origin, count)), origin)
     case.params[0] = case.tiles[1]["first"] + 50
     case.write()
