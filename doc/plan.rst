@@ -650,10 +650,16 @@ has 61,083 cells (run 03 in ``runs/``).
 13 RTL Freeze
 =============
 
-The RTL is frozen at commit 68ea3d3. No report of the first full pass called
-for an RTL change: sign-off slack was met in every mode and corner on the first
-routed layout (run 04), line and branch coverage are 100%, and every surviving
-mutant has a written argument (run 02). The frozen outline is the core of
-189.972 x 126.630 um and the die of 192.132 x 128.790 um derived in section 8
-from the synthesized netlist of run 01. A later functional change is made as
-an ECO, with its RTL change as a patch and the frozen scripts left as they are.
+The RTL was first frozen at commit 68ea3d3. No report of the first full pass
+called for an RTL change: sign-off slack was met in every mode and corner on
+the first routed layout (run 04), line and branch coverage are 100%, and every
+surviving mutant has a written argument (run 02). A second reading of the plan
+then showed DR-13, and the loader was changed to discard the rest of a broken
+tile. That change came before any hand-off, so the block is rebuilt from its
+RTL rather than patched, and the RTL is frozen at commit b744e0e. The loader
+gained one flop and about ten cells.
+
+The frozen outline is the core of 189.972 x 126.630 um and the die of
+192.132 x 128.790 um derived in section 8 from the synthesized netlist of run
+01, and it is kept unchanged. A later functional change is made as an ECO,
+with its RTL change as a patch and the frozen scripts left as they are.

@@ -147,6 +147,54 @@ foreach iterm $sram_pins {
 }
 
 # -----------------------------------------------------------------------------
+# Far clock sinks
+# -----------------------------------------------------------------------------
+
+# The builder can leave a register on a branch net far from that net's
+# driver. One such register, 107 um from its branch buffer, broke the 60 ps
+# clock slew limit at TT. Every register more than 40 um from its driver
+# gets a buffer halfway along the wire, which then drives it alone.
+set far_limit [expr {40 * $dbu}]
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_register [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $far_limit} {
+      lappend far_sinks [list $iterm $net [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]]
+    }
+  }
+}
+set far_index 0
+foreach entry $far_sinks {
+  lassign $entry iterm net x y
+  set buffer [odb::dbInst_create $block $far_master "far_clock_buffer_$far_index"]
+  set far_net [odb::dbNet_create $block "far_clock_$far_index"]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  $iterm disconnect
+  $iterm connect $far_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr far_index
+  puts [format "cts: %-50s on %-40s gets far_clock_buffer_%d" \
+    [[$iterm getInst] getName] [$net getName] [expr {$far_index - 1}]]
+}
+puts "cts: $far_index far clock sinks buffered"
+
+# -----------------------------------------------------------------------------
 # Balance between the clocks
 # -----------------------------------------------------------------------------
 

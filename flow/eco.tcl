@@ -1,21 +1,40 @@
 # =============================================================================
 # eco.tcl
-# Timing ECO on the routed database
+# Slew, setup and hold ECO on the routed database
 # =============================================================================
 
 set_thread_count $::env(THREADS)
 set platform $::env(PLATFORM_DIR)
-set stage_in  $::env(PNR)/8_finish
-set stage_out $::env(PNR)/9_eco
+
+# The design step repairs slew and setup with the slow and fast corners
+# loaded. The hold step runs with the fast corner alone, because the port
+# budgets count from a reference register that a session with several
+# corners chooses from all of them, which read the hold of scan_in[1] 18 ps
+# better than sign-off did.
+set step $::env(ECO_STEP)
+switch $step {
+  design {
+    set stage_in  $::env(PNR)/8_finish
+    set stage_out $::env(PNR)/9_eco
+    set corners   {ss ff}
+  }
+  hold {
+    set stage_in  $::env(PNR)/9_eco
+    set stage_out $::env(PNR)/9_hold
+    set corners   {ff}
+  }
+  default {
+    error "unknown ECO step $step"
+  }
+}
 
 read_db $stage_in.odb
 
-define_corners ss ff
-foreach lib $::env(LIBS_SS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(LIBS_FF) {
-  read_liberty -corner ff $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -28,26 +47,27 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock M4-$::env(SIGNAL_TOP_LAYER)
 
 set block [ord::get_db_block]
-
-proc slack_ps {scene side} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
-}
+set dbu [$block getDbUnitsPerMicron]
 
 proc report_slack {stage} {
-  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]
-  puts [format "eco: %s setup WNS at ss %.1f ps, TNS %.1f ps" $stage [slack_ps ss max] $tns]
-  puts [format "eco: %s hold WNS at ss %.1f ps, at ff %.1f ps" $stage [slack_ps ss min] [slack_ps ff min]]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "eco: %s %s at %s setup WNS %.1f ps, hold WNS %.1f ps" $::step $stage $corner $setup $hold]
+  }
 }
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics
 # -----------------------------------------------------------------------------
 
-# The finish stage's SPEF is read rather than extracted here, because
+# The stage's SPEF is read rather than extracted here, because
 # extract_parasitics drops the router's patches from the block, and the
 # detailed route below would then see the whole design as violations.
-read_spef -corner ss $stage_in.spef
-read_spef -corner ff $stage_in.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_in.spef
+}
 report_slack "before"
 
 # -----------------------------------------------------------------------------
@@ -64,9 +84,96 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+# Slew violators under the extracted parasitics, by pin name
+proc slew_violators {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+
+if {$step eq "design"} {
+  # repair_design estimates every net's wire and does not see the extracted
+  # resistance of long M2 and M3 runs, which gave slews of up to 374 ps
+  # against 320. Each net with a slew miss gets a buffer at the centre of its
+  # failing loads, and a net longer than 50 um gets repeaters along the way.
+  set failing {}
+  foreach corner $corners {
+    foreach name [slew_violators $corner] {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      dict lappend failing [get_full_name $net] $name
+    }
+  }
+  set repeaters 0
+  dict for {net_name names} $failing {
+    set net [get_nets $net_name]
+    set loads {}
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } elseif {[get_full_name $pin] in $names} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] == 0} {
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend loads $pin
+        }
+      }
+    }
+    if {$driver eq ""} {
+      lassign [[[sta::sta_to_db_net $net] get1stBTerm] getFirstPinLocation] found driver_x driver_y
+    } else {
+      lassign [pin_xy $driver] driver_x driver_y
+    }
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [pin_xy $pin] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set count [expr {max(1, int($length / (50.0 * $dbu)))}]
+    set cell [expr {[llength $loads] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / $count}]
+      set location [list [expr {($driver_x + $fraction * ($x - $driver_x)) / double($dbu)}] \
+                         [expr {($driver_y + $fraction * ($y - $driver_y)) / double($dbu)}]]
+      set name eco_slew_$repeaters
+      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name $name -net_name ${name}_net
+      set loads [get_pins $name/A]
+      set cell BUFx4_ASAP7_75t_L
+      incr repeaters
+    }
+    puts [format "eco: %-40s %3d failing loads, %5.1f um, %d buffers" $net_name \
+      [llength $names] [expr {double($length) / $dbu}] $count]
+  }
+  puts "eco: [dict size $failing] nets with slew misses, $repeaters buffers"
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+} else {
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+}
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
@@ -107,9 +214,9 @@ foreach net [dict values $changed] {
 }
 puts "eco: [dict size $changed] nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(PNR)/9_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file ${stage_out}_congestion.rpt
 detailed_route \
-  -output_drc $::env(PNR)/9_eco_drc.rpt \
+  -output_drc ${stage_out}_drc.rpt \
   -verbose 1
 
 set antenna_violations [check_antennas]
@@ -148,7 +255,8 @@ write_def $stage_out.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_out.spef
-read_spef -corner ss $stage_out.spef
-read_spef -corner ff $stage_out.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_out.spef
+}
 report_slack "after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

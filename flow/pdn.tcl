@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
 
@@ -43,8 +43,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # -----------------------------------------------------------------------------
 
-# Every SRAM has its supply pins on M4 across its full width. The core M5
-# straps pass over it and drop onto them.
+# Every SRAM has its supply pins on M4 across its full width. With the core
+# grid alone, a bin directory drew its 1.4 mA through one M6 strap and up to
+# 4 um of M6 to the nearest M7 strap, which gave the worst static drop of the
+# block (2.5%). Each macro therefore gets M5 and M6 straps of its own at
+# 2.16 um, and the core M7 straps are twice as dense, so that the macro
+# current spreads over several M6 straps and reaches M7 within 5.4 um.
 set sram_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -56,7 +60,11 @@ foreach lib [[ord::get_db] getLibs] {
 
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.96  -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

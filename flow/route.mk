@@ -40,19 +40,23 @@ $(PNR)/8_finish.odb: flow/finish.tcl $(PNR)/7_route.odb
 # ECO
 # -----------------------------------------------------------------------------
 
-# The ECO repairs the last hold, slew and setup misses on the finished
-# database, with the frozen stages before it unchanged. ECO=0 takes the
-# finished database as it is.
+# The ECO repairs the last slew and setup misses on the finished database,
+# then hold with the fast corner alone, with the frozen stages before it
+# unchanged. ECO=0 takes the finished database as it is.
 ECO ?= 1
 
-eco: $(PNR)/9_eco.odb
+eco: $(PNR)/9_hold.odb
 
 $(PNR)/9_eco.odb: flow/eco.tcl $(PNR)/8_finish.odb
 	@echo "$@"
-	@$(PNR_ENV) $(OPENROAD) -log $(PNR)/9_eco.log flow/eco.tcl
+	@$(PNR_ENV) ECO_STEP=design $(OPENROAD) -log $(PNR)/9_eco.log flow/eco.tcl
+
+$(PNR)/9_hold.odb: flow/eco.tcl $(PNR)/9_eco.odb
+	@echo "$@"
+	@$(PNR_ENV) ECO_STEP=hold $(OPENROAD) -log $(PNR)/9_hold.log flow/eco.tcl
 
 ifeq ($(ECO),1)
-FINAL_STAGE := 9_eco
+FINAL_STAGE := 9_hold
 else
 FINAL_STAGE := 8_finish
 endif
@@ -104,11 +108,12 @@ gds-bad: $(PNR)/final.odb
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+VIEWS     := $(BUILD)/views
+VIEWS_BAD := $(BUILD)/views-bad
 
-.PHONY: views views-gds views-lef views-netlist views-timing views-sdc
+.PHONY: views views-gds views-lef views-netlist views-timing views-sdc views-check views-check-bad
 
-views: views-gds views-lef views-netlist views-timing views-sdc
+views: views-check
 
 VIEW_ENV = $(PNR_ENV) VIEWS='$(VIEWS)' FINAL_DB='$(PNR)/final.odb'
 
@@ -140,6 +145,59 @@ views-sdc: views-timing
 	        $(OPENROAD) -log $(VIEWS)/sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
+# Each check runs in a session of its own and keeps its log in the folder
+# that it checks. A failed check prints its findings and stops the target.
+VIEW_CHECK_ENV = $(VIEW_ENV) VIEW_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' \
+	VIEW_LIBS='$(strip $(call corner_libs,SS))'
+
+view_check = $(VIEW_CHECK_ENV) VIEW=$(1) $(2) $(OPENROAD) flow/views.tcl > $(VIEWS)/$(3).log 2>&1 \
+	|| { grep -h '^views:\|^Error' $(VIEWS)/$(3).log; exit 1; }
+
+VIEW_CHECKS := view-check-liberty-SS view-check-liberty-TT view-check-liberty-FF \
+	view-check-corners view-check-netlist view-check-abstract
+
+.PHONY: $(VIEW_CHECKS)
+
+view-check-liberty-SS view-check-liberty-TT view-check-liberty-FF:
+	$(call view_check,check-liberty,VIEW_CORNER=$(subst view-check-liberty-,,$@),$(subst -,_,$(subst view-check-,check-,$@)))
+
+view-check-corners view-check-netlist view-check-abstract:
+	$(call view_check,$(subst view-,,$@),,$(subst -,_,$(subst view-,,$@)))
+
+# The checks have no prerequisites, so that they can be run on any folder
+# of views without building it.
+views-check: views-gds views-lef views-netlist views-timing views-sdc
+	$(MAKE) --no-print-directory $(VIEW_CHECKS)
+	@grep -h '^views:' $(VIEWS)/check_*.log
+	@ls -l $(VIEWS)/$(DESIGN).* $(VIEWS)/$(DESIGN)_*.lib $(VIEWS)/$(DESIGN)_*.spef \
+	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+# The bad case copies the views with a filler in the netlist, a pin and an
+# M4 obstruction dropped from the abstract, the slow model under the fast
+# name and one net's capacitance changed. Each check must refuse its copy.
+views-check-bad: views-check
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	sed '/^endmodule/i FILLER_ASAP7_75t_R filler_bad ();' $(VIEWS)/$(DESIGN).v > $(VIEWS_BAD)/$(DESIGN).v
+	sed -e '/^  PIN s_axis_tlast$$/,/^  END s_axis_tlast$$/d' \
+	    -e '/^  OBS$$/,/^  END$$/{/LAYER M4 ;/{N;d}}' $(VIEWS)/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
+	cp $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS_BAD)/
+	sed 's/^library (kgrid_SS)/library (kgrid_FF)/' $(VIEWS)/$(DESIGN)_SS.lib > $(VIEWS_BAD)/$(DESIGN)_FF.lib
+	sed '0,/^\*D_NET /s/^\*D_NET \([^ ]*\) .*/*D_NET \1 999.0/' $(VIEWS)/$(DESIGN)_SS.spef > $(VIEWS_BAD)/$(DESIGN)_SS.spef
+	ln -s $(abspath $(VIEWS))/$(DESIGN)_TT.spef $(abspath $(VIEWS))/$(DESIGN)_FF.spef $(VIEWS_BAD)/
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-liberty-TT > /dev/null 2>&1
+	grep -q 'kgrid_TT.lib pin s_axis_tlast is not in the abstract' $(VIEWS_BAD)/check_liberty_TT.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-corners > /dev/null 2>&1
+	grep -q 'm_axis_tvalid clock-to-output SS .* is out of order' $(VIEWS_BAD)/check_corners.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-netlist > /dev/null 2>&1
+	grep -q 'kgrid.v has 1 physical-only instances' $(VIEWS_BAD)/check_netlist.log
+	grep -q 'kgrid.v has 333 ports, the abstract 332 signal pins' $(VIEWS_BAD)/check_netlist.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-abstract > /dev/null 2>&1
+	grep -q 'kgrid.lef has no pin s_axis_tlast' $(VIEWS_BAD)/check_abstract.log
+	grep -q 'kgrid.lef leaves .* open on M4' $(VIEWS_BAD)/check_abstract.log
+	grep -q 'kgrid_SS.spef differs from the final SPEF at line' $(VIEWS_BAD)/check_abstract.log
+	@echo "views-check-bad: every check refused its copy"
+
 # -----------------------------------------------------------------------------
 # Full sign-off
 # -----------------------------------------------------------------------------
@@ -158,7 +216,7 @@ audit-all: $(PNR)/final.odb
 # placement estimates leave its clock nets without wires.
 signoff-full: $(PNR)/final.gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j $(THREADS) || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-sim SCAN_DB=$(PNR)/final.odb || status=1; \
 	SKEW_SPEF=$(PNR)/final.spef $(MAKE) skew SKEW_DB=$(PNR)/final.odb || status=1; \

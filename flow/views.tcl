@@ -8,7 +8,190 @@ set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS)
 set view $::env(VIEW)
 
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "views: FAIL $message"
+}
+proc finish_check {name} {
+  if {[llength $::failures] > 0} {
+    error "views: $name check failed [llength $::failures] times"
+  }
+  puts "views: $name check passed"
+}
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Pin names of the abstract and whether each is a supply
+proc abstract_pins {file} {
+  set pins {}
+  foreach {match name use} [regexp -all -inline -line {^  PIN (\S+)\n(?:    .*\n)*?    USE (\w+) ;} [read_text $file]] {
+    dict set pins $name [expr {$use in {POWER GROUND}}]
+  }
+  if {[dict size $pins] == 0} {
+    error "views: $file has no pins"
+  }
+  return $pins
+}
+
+# Clock-to-output of every output at the smallest load, the larger of rise
+# and fall
+proc clock_to_output {file} {
+  set delays {}
+  set pin ""
+  set clocked 0
+  set table ""
+  foreach line [split [read_text $file] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set clocked 0
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set clocked 1
+    } elseif {[regexp {timing_type : } $line]} {
+      set clocked 0
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind]} {
+      set table $kind
+    } elseif {$clocked && $table in {cell_rise cell_fall}
+              && [regexp {^\s*values\("([-0-9.e]+)[,"]} $line -> delay]} {
+      if {![dict exists $delays $pin] || $delay > [dict get $delays $pin]} {
+        dict set delays $pin $delay
+      }
+    }
+  }
+  return $delays
+}
+
+# -----------------------------------------------------------------------------
+# Checks without the database
+# -----------------------------------------------------------------------------
+
+# Each Liberty is read back alone, as an integrator would read it.
+if {$view eq "check-liberty"} {
+  set corner $::env(VIEW_CORNER)
+  read_liberty $views/kgrid_$corner.lib
+
+  set abstract [abstract_pins $views/kgrid.lef]
+  set cell [lindex [get_lib_cells -quiet kgrid_$corner/kgrid] 0]
+  if {$cell eq ""} {
+    error "views: kgrid_$corner.lib has no cell kgrid"
+  }
+
+  # Supply pins are found only by the port iterator.
+  set signals {}
+  foreach pin [get_lib_pins -quiet kgrid_$corner/kgrid/*] {
+    if {![$pin is_bus]} {
+      lappend signals [get_name $pin]
+    }
+  }
+  set supplies {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_pwr_gnd]} {
+      lappend supplies [$port bus_name]
+    }
+  }
+  $ports finish
+  dict for {name supply} $abstract {
+    if {$supply && $name ni $supplies} {
+      fail "kgrid_$corner.lib has no supply pin $name"
+    }
+    if {!$supply && $name ni $signals} {
+      fail "kgrid_$corner.lib has no pin $name"
+    }
+  }
+  foreach name [concat $signals $supplies] {
+    if {![dict exists $abstract $name]} {
+      fail "kgrid_$corner.lib pin $name is not in the abstract"
+    }
+  }
+  puts "views: kgrid_$corner.lib has [llength $signals] signal and [llength $supplies] supply pins"
+  finish_check "kgrid_$corner.lib"
+  exit
+}
+
+# The fast view must be faster than the typical and the typical faster than
+# the slow at every clocked output.
+if {$view eq "check-corners"} {
+  foreach corner {SS TT FF} {
+    set delay($corner) [clock_to_output $views/kgrid_$corner.lib]
+  }
+  if {[dict size $delay(SS)] == 0} {
+    fail "kgrid_SS.lib has no clocked output"
+  }
+  dict for {pin slow} $delay(SS) {
+    if {![dict exists $delay(TT) $pin] || ![dict exists $delay(FF) $pin]} {
+      fail "$pin has no clock-to-output at every corner"
+      continue
+    }
+    set typical [dict get $delay(TT) $pin]
+    set fast [dict get $delay(FF) $pin]
+    if {!($fast < $typical && $typical < $slow)} {
+      fail "$pin clock-to-output SS $slow, TT $typical, FF $fast ps is out of order"
+    }
+  }
+  foreach pin {m_axis_tvalid s_axis_tready s_axil_rvalid} {
+    if {[dict exists $delay(FF) $pin]} {
+      puts [format "views: %-14s clock-to-output SS %6.1f  TT %6.1f  FF %6.1f ps" $pin \
+        [dict get $delay(SS) $pin] [dict get $delay(TT) $pin] [dict get $delay(FF) $pin]]
+    }
+  }
+  puts "views: [dict size $delay(SS)] clocked outputs compared"
+  finish_check "corner order"
+  exit
+}
+
+# The netlist is linked against the kit alone, so a physical-only cell left
+# in it shows as an instance without function.
+if {$view eq "check-netlist"} {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $views/kgrid.v
+  link_design kgrid
+
+  set physical 0
+  set instances 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    incr instances
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]
+        || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      incr physical
+    }
+  }
+  if {$physical > 0} {
+    fail "kgrid.v has $physical physical-only instances"
+  }
+
+  set abstract [abstract_pins $views/kgrid.lef]
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  dict for {name supply} $abstract {
+    if {!$supply && $name ni $ports} {
+      fail "kgrid.v has no port $name"
+    }
+  }
+  set signal_pins [dict size [dict filter $abstract value 0]]
+  if {[llength $ports] != $signal_pins} {
+    fail "kgrid.v has [llength $ports] ports, the abstract $signal_pins signal pins"
+  }
+  puts "views: kgrid.v links with $instances instances and [llength $ports] ports"
+  finish_check "kgrid.v"
+  exit
+}
+
 read_db $::env(FINAL_DB)
+set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
 # Abstract and netlist
@@ -26,6 +209,101 @@ if {$view eq "netlist"} {
     lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
   write_verilog -remove_cells $physical $views/kgrid.v
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Abstract and parasitics against the database
+# -----------------------------------------------------------------------------
+
+if {$view eq "check-abstract"} {
+  read_lef $views/kgrid.lef
+  set abstract [[ord::get_db] findMaster kgrid]
+  if {$abstract eq "NULL"} {
+    error "views: kgrid.lef has no macro kgrid"
+  }
+
+  # Ports as pins
+  set die [$block getDieArea]
+  if {[$abstract getWidth] != [$die dx] || [$abstract getHeight] != [$die dy]} {
+    fail "kgrid.lef is [$abstract getWidth] by [$abstract getHeight], the die [$die dx] by [$die dy]"
+  }
+  foreach bterm [$block getBTerms] {
+    set mterm [$abstract findMTerm [$bterm getName]]
+    if {$mterm eq "NULL"} {
+      fail "kgrid.lef has no pin [$bterm getName]"
+    } elseif {[llength [$mterm getMPins]] == 0} {
+      fail "kgrid.lef pin [$bterm getName] has no shape"
+    } elseif {[$mterm getSigType] ne [$bterm getSigType]} {
+      fail "kgrid.lef pin [$bterm getName] is [$mterm getSigType], the port [$bterm getSigType]"
+    }
+  }
+  if {[llength [$abstract getMTerms]] != [llength [$block getBTerms]]} {
+    fail "kgrid.lef has [llength [$abstract getMTerms]] pins, the block [llength [$block getBTerms]] ports"
+  }
+
+  # SRAM obstructions
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    set box [$inst getBBox]
+    set layers {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        dict set layers [$layer getName] 1
+      }
+    }
+    foreach layer [dict keys $layers] {
+      set covered 0
+      foreach obstruction [$abstract getObstructions] {
+        set cover_layer [$obstruction getTechLayer]
+        if {$cover_layer ne "NULL" && [$cover_layer getName] eq $layer
+            && [$obstruction xMin] <= [$box xMin] && [$obstruction yMin] <= [$box yMin]
+            && [$obstruction xMax] >= [$box xMax] && [$obstruction yMax] >= [$box yMax]} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        fail "kgrid.lef leaves [$inst getName] open on $layer"
+      }
+    }
+  }
+  if {$macros == 0} {
+    fail "the database has no SRAM"
+  }
+  puts "views: kgrid.lef has [llength [$abstract getMTerms]] pins and covers $macros SRAMs"
+
+  # Every corner's SPEF must be the extraction that the final timing read,
+  # line for line apart from its date.
+  set final_spef [file rootname $::env(FINAL_DB)].spef
+  foreach corner {SS TT FF} {
+    set view_handle [open $views/kgrid_$corner.spef]
+    set final_handle [open $final_spef]
+    set line_number 0
+    set differs 0
+    while {[gets $final_handle final_line] >= 0} {
+      incr line_number
+      if {[gets $view_handle view_line] < 0} {
+        set differs $line_number
+        break
+      }
+      if {$final_line ne $view_line && ![string match {\*DATE *} $final_line]} {
+        set differs $line_number
+        break
+      }
+    }
+    if {!$differs && [gets $view_handle view_line] >= 0} {
+      set differs [incr line_number]
+    }
+    close $view_handle
+    close $final_handle
+    if {$differs} {
+      fail "kgrid_$corner.spef differs from the final SPEF at line $differs"
+    }
+  }
+  finish_check "kgrid.lef and SPEF"
   exit
 }
 
@@ -58,9 +336,7 @@ if {$view eq "sdc"} {
 set corner $::env(VIEW_CORNER)
 set sdc_text ""
 foreach file {constraints/func.sdc constraints/kgrid.sdc} {
-  set handle [open $file]
-  set text [string map {"\\\n" " "} [read $handle]]
-  close $handle
+  set text [string map {"\\\n" " "} [read_text $file]]
   foreach line [split $text "\n"] {
     if {[regexp {^\s*set_driving_cell\M} $line] || [regexp {^\s*source\s+\[file join} $line]} continue
     append sdc_text $line "\n"
@@ -73,9 +349,50 @@ close $handle
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
+# The extraction takes each via's resistance from the database, where the
+# finish stage stored the platform's values. A database without them would
+# give every via zero resistance without a warning.
+set signal_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] eq "M1"} {
+    set signal_layers 1
+  }
+  if {[$layer getName] eq $::env(SIGNAL_TOP_LAYER)} {
+    break
+  }
+  if {$signal_layers && [$layer getType] eq "CUT" && [$layer getResistance] <= 0} {
+    error "views: via layer [$layer getName] has no resistance in $::env(FINAL_DB)"
+  }
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/kgrid_$corner.spef
 read_spef $views/kgrid_$corner.spef
 
-write_timing_model -library_name kgrid_$corner -cell_name kgrid $views/kgrid_$corner.lib
+set lib_file $views/kgrid_$corner.lib
+write_timing_model -library_name kgrid_$corner -cell_name kgrid $lib_file
+
+# The model lists the supplies as plain inputs, which a top would then see
+# as unconnected. They are rewritten as power and ground pins.
+set lib_text [read_text $lib_file]
+regexp {nom_voltage\s*:\s*([0-9.]+);} $lib_text -> voltage
+set voltage_maps ""
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  set level [expr {$type eq "POWER" ? $voltage : 0}]
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  append voltage_maps "  voltage_map ($name, $level);\n"
+  set pg_pin "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $pg_type;\n    \}"
+  if {![regsub "pin\\(\"$name\"\\) \\{\[^\{\}\]*\\}" $lib_text $pg_pin lib_text]} {
+    error "views: $lib_file has no pin $name to make a supply"
+  }
+}
+if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $lib_text "\\1$voltage_maps" lib_text]} {
+  error "views: $lib_file has no nominal voltage"
+}
+set handle [open $lib_file w]
+puts -nonewline $handle $lib_text
+close $handle
