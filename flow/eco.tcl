@@ -160,9 +160,14 @@ if {$step eq "design"} {
       set location [list [expr {($driver_x + $fraction * ($x - $driver_x)) / double($dbu)}] \
                          [expr {($driver_y + $fraction * ($y - $driver_y)) / double($dbu)}]]
       set name eco_slew_$repeaters
-      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name $name -net_name ${name}_net
-      set loads [get_pins $name/A]
+      # The command appends a number to the given name, so the new buffer is
+      # found by the instance that it returns.
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name $name -net_name ${name}_net]
+      set loads [get_pins -of_objects $buffer -filter "direction==input"]
+      if {[llength $loads] != 1} {
+        error "no input pin found on the buffer inserted for $net_name"
+      }
       set cell BUFx4_ASAP7_75t_L
       incr repeaters
     }
