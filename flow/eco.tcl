@@ -211,6 +211,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Pins on which an earlier attempt stopped with DRT-1231 (see route.mk)
+set handle [open $::env(ECO_BLOCKED)]
+set blocked [lsort -unique [regexp -all -inline {\S+} [read $handle]]]
+close $handle
+foreach pin_name $blocked {
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "eco: no instance for the blocked pin $pin_name"
+    continue
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  dict set changed [$net getName] $net
+  puts "eco: $pin_name had no access point, net [$net getName] is routed again"
+}
+
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -220,37 +236,9 @@ foreach net [dict values $changed] {
 puts "eco: [dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file ${stage_out}_congestion.rpt
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch. That net's wires are then destroyed too, and
-# the route is run again. The pins are read from this stage's log, because the
-# error itself carries only its number.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc ${stage_out}_drc.rpt -verbose 1} message]} break
-  if {![string match "*DRT-1231*" $message] || $attempt == 4} {
-    error $message
-  }
-  set handle [open $stage_out.log]
-  set log_text [read $handle]
-  close $handle
-  set blocked [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log_text]]
-  if {[llength $blocked] == 0} {
-    error "DRT-1231 without a pin in $stage_out.log"
-  }
-  foreach line $blocked {
-    regexp {^Pin (\S+) } $line -> pin_name
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: $pin_name had no access point, net [$net getName] is routed again"
-  }
-}
+detailed_route \
+  -output_drc ${stage_out}_drc.rpt \
+  -verbose 1
 
 set antenna_violations [check_antennas]
 if {$antenna_violations > 0} {

@@ -47,13 +47,32 @@ ECO ?= 1
 
 eco: $(PNR)/9_hold.odb
 
-$(PNR)/9_eco.odb: flow/eco.tcl $(PNR)/8_finish.odb
+# Incremental detailed routing can stop with DRT-1231 on a pin without an
+# access point, on a net that the ECO did not touch. The pin is taken from
+# the log, and the step runs again with that net's wires destroyed as well,
+# at most three times. Both steps share the list of such pins.
+ECO_BLOCKED := $(PNR)/eco_blocked_pins.txt
+
+define eco_step
 	@echo "$@"
-	@$(PNR_ENV) ECO_STEP=design $(OPENROAD) -log $(PNR)/9_eco.log flow/eco.tcl
+	@touch $(ECO_BLOCKED); \
+	for attempt in 1 2 3; do \
+	    if [ -f $(PNR)/$(2).log ]; then \
+	        sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	            $(PNR)/$(2).log >> $(ECO_BLOCKED); \
+	    fi; \
+	    $(PNR_ENV) ECO_STEP=$(1) ECO_BLOCKED='$(ECO_BLOCKED)' \
+	        $(OPENROAD) -log $(PNR)/$(2).log flow/eco.tcl && exit 0; \
+	    grep -q 'ERROR DRT-1231' $(PNR)/$(2).log || exit 1; \
+	done; \
+	exit 1
+endef
+
+$(PNR)/9_eco.odb: flow/eco.tcl $(PNR)/8_finish.odb
+	$(call eco_step,design,9_eco)
 
 $(PNR)/9_hold.odb: flow/eco.tcl $(PNR)/9_eco.odb
-	@echo "$@"
-	@$(PNR_ENV) ECO_STEP=hold $(OPENROAD) -log $(PNR)/9_hold.log flow/eco.tcl
+	$(call eco_step,hold,9_hold)
 
 ifeq ($(ECO),1)
 FINAL_STAGE := 9_hold
