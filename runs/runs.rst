@@ -20,9 +20,12 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 | 06  | 81f7b07 + ECO      | eco      | +13.5    | 0        | -3.8 (sign-off, | 0        |       |            |
 |     |                    |          |          |          | FF)             |          |       |            |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 07  | 8617205            | signoff  | +12.6    | 0        | +8.3 (sign-off, | 0        | 0     | 14,584     |
+|     |                    |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after
-placement. WNS of runs 04 and 05 is the flow's extracted figure at SS, and
-hold the sign-off figure. DRC counts the router's violations and the kit deck's
-markers outside the stock rules.
+placement. WNS of runs 04 and 05 is the flow's extracted figure at SS, that of
+run 07 the sign-off figure, and hold the sign-off figure. DRC counts the
+router's violations and the kit deck's markers outside the stock rules.
