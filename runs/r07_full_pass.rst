@@ -222,5 +222,11 @@ view loads alone with 333 signal and 2 supply pins, the netlist links with
 66,910 instances, and the clock-to-output of ``m_axis_tvalid`` is 382.9 ps at
 SS, 281.4 ps at TT and 222.7 ps at FF.
 
+``make signoff`` was then run once more in the same clone on commit 353c77a.
+Every stage was up to date, so it ran only the command and the own scripts.
+It ended ``SIGNOFF PASS kgrid: 27 passed`` (lock is not applicable in a clone
+without the locked limits beside it), every own script passed, and make
+exited 0.
+
 The layout picture of the routed block is ``runs/kgrid_routed.png``, drawn by
 ``flow/picture.tcl`` from this run's ``final.odb``.

@@ -11,9 +11,10 @@ the 48 kernel coefficients over AXI4-Lite on a clock of half the core rate.
 The block is implemented flat on ASAP7 under the yield-approved cell list at
 1.06 GHz (943 ps), with three lanes, ten SRAM macros and 66,900 placed cells
 after routing. The RTL is frozen at commit b744e0e. It is **signed off**:
-`make signoff` rebuilt it from a clean checkout (run 07), and `signoff run`
-on that database gave SIGNOFF PASS with no pending row, with the project's own
-scan, four-state, audit, SLVT, floorplan and skew scripts passing.
+`make signoff` rebuilt it from a clean checkout (run 07), and, once the
+pending rows that no longer failed were removed, `make signoff` on commit
+353c77a gave SIGNOFF PASS on that database and exited 0, with the project's
+own scan, four-state, audit, SLVT, floorplan and skew scripts passing.
 
 ![Routed kgrid block](runs/kgrid_routed.png)
 
@@ -91,8 +92,8 @@ products go to `build/`.
 | `python3 tests/gen_cases.py` | Regenerates the bench's cases in `tests/cases/` |
 
 `.ci/run` installs pytest, and Icarus and make from the distribution, where
-they are missing, and runs `make ci`. A run from a clean clone of fba6fc5 took
-25 minutes (1,519 s) on 15 cores with other runs beside it.
+they are missing, and runs `make ci`. A run from a clean clone of 353c77a took
+23 minutes (1,354 s) on 15 cores with other runs beside it.
 
 ## Layout of the repository
 
