@@ -83,3 +83,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_throughput_pct"
 min = 90
+
+# Outline fixed at RTL freeze: die 192.132 x 128.790 um (3:2 core from 56%
+# utilization of the frozen netlist); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 24745
