@@ -11,8 +11,11 @@ budgets were recomputed. Only faults that could be shown with a failing case
 were kept, and the plan was fixed for each of them.
 
 The findings are listed in the table below with the test or run that covers
-each. DR-13 was found by a second reading of the plan after the first full
-pass, and the loader was changed for it. Runs are named by the testbench's ``+test`` argument.
+each. DR-13 was found by a second reading of the plan after the first full pass,
+and the loader was changed for it. DR-14 was found after RTL freeze, when the
+reset runs were extended, and the interface specification was corrected for it
+while the RTL stayed frozen. Runs are named by the testbench's ``+test``
+argument.
 
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 | ID    | Severity | Failing case                             | Fix                                  | Test or run                |
@@ -24,10 +27,10 @@ pass, and the loader was changed for it. Runs are named by the testbench's ``+te
 |       |          | waits for it, dispatch stops when the 16 |                                      |                            |
 |       |          | slots are full, and the block hangs.     |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
-| DR-2  | high     | A cfg pulse (an ORIGIN write) is seen by | Events from cfg to core cross as     | phases                     |
-|       |          | two core edges and pushes the origin     | toggles. Sticky bits, counters and   |                            |
-|       |          | twice. A one-cycle core pulse (a pop, an | BUSY stay in the core domain and are |                            |
-|       |          | error) can fall between two cfg edges    | read by the cfg side as levels.      |                            |
+| DR-2  | high     | A cfg pulse (an ORIGIN write) is seen by | Events from cfg to core cross as     | phases; core_reset and     |
+|       |          | two core edges and pushes the origin     | toggles. Sticky bits, counters and   | cfg_reset (ORIGIN, FLUSH   |
+|       |          | twice. A one-cycle core pulse (a pop, an | BUSY stay in the core domain and are | and CLEAR_ERRORS across    |
+|       |          | error) can fall between two cfg edges    | read by the cfg side as levels.      | each reset alone)          |
 |       |          | and be lost.                             |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 | DR-3  | high     | At R = 2.0, R squared = 4.0 does not fit | r squared is kept at full width      | arith                      |
@@ -90,13 +93,26 @@ pass, and the loader was changed for it. Runs are named by the testbench's ``+te
 |       |          | of a tile could read the new set or      |                                      |                            |
 |       |          | origin.                                  |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
-| DR-13 | high     | A tile loses its TLAST and is closed at  | After FLUSH the loader takes and     | framing                    |
-|       |          | 512 beats with part of the next tile.    | discards every beat up to and        |                            |
-|       |          | Upstream cannot withdraw the rest of     | including the next TLAST. These      |                            |
-|       |          | that tile, so after FLUSH its remaining  | beats need no origin and no free     |                            |
-|       |          | beats become a tile of their own at the  | buffer half.                         |                            |
+| DR-13 | high     | A tile loses its TLAST and is closed at  | After FLUSH the loader takes and     | framing (discards with the |
+|       |          | 512 beats with part of the next tile.    | discards every beat up to and        | origin queue empty, with   |
+|       |          | Upstream cannot withdraw the rest of     | including the next TLAST. These      | both buffer halves busy,   |
+|       |          | that tile, so after FLUSH its remaining  | beats need no origin and no free     | and one ended by           |
+|       |          | beats become a tile of their own at the  | buffer half.                         | core_rst_n)                |
 |       |          | next origin, and every later tile is one |                                      |                            |
 |       |          | origin behind.                           |                                      |                            |
++-------+----------+------------------------------------------+--------------------------------------+----------------------------+
+| DR-14 | medium   | The interface specification said that a  | The RTL is kept, because AXI4-Lite   | cfg_reset (CLEAR_ERRORS    |
+|       |          | write whose address and data were both   | promises no effect of a write before | with cfg_rst_n sampled low |
+|       |          | accepted before cfg_rst_n fell had taken | its response. The specification now  | one and two cfg edges      |
+|       |          | effect, and that an ORIGIN write         | names the deciding edge, drops a     | after it is accepted);     |
+|       |          | accepted while core_rst_n was low got    | write when cfg_rst_n is low there,   | core_reset (ORIGIN         |
+|       |          | SLVERR. The frozen RTL decides a write   | and takes core_rst_n for the ORIGIN  | accepted in core reset,    |
+|       |          | one cfg edge after accepting it. A       | response at that edge (Interface     | with core_rst_n first      |
+|       |          | CLEAR_ERRORS accepted at the edge before | Specification, sections 6.1, 6.4, 7  | sampled high at the        |
+|       |          | cfg_rst_n was sampled low was dropped,   | and 8).                              | deciding edge and one core |
+|       |          | and an ORIGIN write accepted at the last |                                      | cycle after it)            |
+|       |          | cfg edge of a core reset got OKAY and    |                                      |                            |
+|       |          | was pushed.                              |                                      |                            |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 
 2 Budgets

@@ -327,7 +327,11 @@ c0[0] = 32768 and c1[0] = c2[0] = 0.
 The AXI4-Lite slave handles one write and one read at a time, and the two are
 independent of each other. A write needs both its address and its data, which
 the slave can accept in the same cycle or in different cycles. The write is
-accepted at the cfg edge where the later of the two handshakes completes.
+accepted at the cfg edge where the later of the two handshakes completes, and
+it is decided at the next cfg edge. At the deciding edge ``s_axil_bvalid``
+rises with the response, and a write that gets OKAY takes effect there. It
+writes its register, or passes its origin push, FLUSH or CLEAR_ERRORS to the
+core domain. The conditions of section 6.4 are taken at the deciding edge.
 ``s_axil_awready`` and ``s_axil_wready`` are low while a write response is
 pending, and ``s_axil_arready`` is low while a read response is pending. Writes
 take effect in the order in which they are accepted.
@@ -360,8 +364,9 @@ bits are ignored. FLUSH empties the origin queue and ends HOLD. CLEAR_ERRORS
 clears the four error bits. Both can be written together.
 
 RADIUS_SQ and KERNEL[k] read back the value written, with the unused upper bits
-as 0. ORIGIN reads back {7'b0, y, 7'b0, x} of the last accepted write. These
-registers have no reset, and their values are undefined until written.
+as 0. ORIGIN reads back {7'b0, y, 7'b0, x} of the last ORIGIN write that got
+OKAY. These registers have no reset, and their values are undefined until
+written.
 Software must write RADIUS_SQ and the kernel table before the first tile.
 
 6.3 Status Register
@@ -379,8 +384,9 @@ Reserved bits read 0.
 |         |             | transferred. The cfg side can see it up to two core |
 |         |             | cycles late.                                        |
 +---------+-------------+-----------------------------------------------------+
-| [2:1]   | QUEUE_LEVEL | Origins in the queue (0 to 2), counting an accepted |
-|         |             | ORIGIN write that the core domain has not yet taken |
+| [2:1]   | QUEUE_LEVEL | Origins in the queue (0 to 2), counting the origin  |
+|         |             | of an ORIGIN write that got OKAY and that the core  |
+|         |             | domain has not yet taken                            |
 +---------+-------------+-----------------------------------------------------+
 | [3]     | CORE_RESET  | 1 while core_rst_n is low                           |
 +---------+-------------+-----------------------------------------------------+
@@ -422,7 +428,7 @@ below, and every other transfer gets OKAY.
 | Read of an unmapped address       | Always. rdata is 0.                     |
 +-----------------------------------+-----------------------------------------+
 | ORIGIN write                      | QUEUE_LEVEL is 2, or core_rst_n is low, |
-|                                   | at the cfg edge that accepts the write  |
+|                                   | at the cfg edge that decides the write  |
 +-----------------------------------+-----------------------------------------+
 | RADIUS_SQ write                   | wdata[16:0] greater than 0x10000 (4.0), |
 |                                   | or BUSY is 1                            |
@@ -430,8 +436,8 @@ below, and every other transfer gets OKAY.
 | KERNEL write                      | BUSY is 1                               |
 +-----------------------------------+-----------------------------------------+
 
-BUSY and QUEUE_LEVEL are taken as the cfg side sees them at the edge that
-accepts the write.
+BUSY, QUEUE_LEVEL and ``core_rst_n`` are taken as the cfg side sees them at the
+edge that decides the write (section 6.1), not at the edge that accepts it.
 
 6.5 Configuration and BUSY
 --------------------------
@@ -467,9 +473,11 @@ given in the table below.
 | s_axis_tready,       | 0 while low                  | Streams keep running         |
 | m_axis_tvalid        |                              |                              |
 +----------------------+------------------------------+------------------------------+
-| AXI4-Lite slave      | Keeps working. ORIGIN writes | Reset. A pending response is |
-|                      | get SLVERR.                  | dropped, and every ready and |
-|                      |                              | valid output is 0 while low. |
+| AXI4-Lite slave      | Keeps working. An ORIGIN     | Reset. A write not yet       |
+|                      | write decided while it is    | decided and a pending        |
+|                      | low gets SLVERR.             | response are dropped, and    |
+|                      |                              | every ready and valid output |
+|                      |                              | is 0 while low.              |
 +----------------------+------------------------------+------------------------------+
 | STATUS               | CORE_RESET is 1              | Untouched                    |
 +----------------------+------------------------------+------------------------------+
@@ -481,10 +489,24 @@ of the next tile.
 Origin pushes, FLUSH and CLEAR_ERRORS cross from the cfg side to the core side
 as toggles. Both ends of each toggle are reset by ``core_rst_n`` alone, so a
 cfg reset neither creates nor loses such an event, and a core reset leaves no
-event pending, whatever the number of writes before either reset. A write whose address and
-data were both accepted before ``cfg_rst_n`` fell has taken effect even if its
-response is dropped. A write that has only its address or only its data
-accepted changes nothing.
+event pending, whatever the number of writes before either reset.
+
+A write takes effect at the cfg edge that decides it, one cfg edge after the
+edge that accepts it (section 6.1). If ``cfg_rst_n`` is sampled low at the
+deciding edge, the write is dropped and changes nothing, although both of its
+handshakes have completed. A write whose response has been raised has taken
+effect, even if the reset then drops the response. A write that has only its
+address or only its data accepted changes nothing. A master that resets the
+slave before it has seen the response of a write must read the state back to
+learn whether the write took effect.
+
+In the same way, the response to an ORIGIN write depends on ``core_rst_n`` at
+the cfg edge that decides it. An ORIGIN write accepted at a cfg edge at which
+``core_rst_n`` is low gets OKAY and is pushed when ``core_rst_n`` is sampled
+high at the next cfg edge, because the core domain is then out of reset and
+takes the push. It gets SLVERR when ``core_rst_n`` is still low at that edge.
+A FLUSH or CLEAR_ERRORS decided while ``core_rst_n`` is low gets OKAY and adds
+nothing to the reset.
 
 The first access after each reset behaves as follows:
 
@@ -510,9 +532,10 @@ correct and the response shows which one occurred.
 |                                      | do not depend on it.                         |
 +--------------------------------------+----------------------------------------------+
 | Lanes read different words of one    | One read is served a cycle, in round-robin   |
-| sample bank in the same cycle        | order. This is internal. Only throughput     |
-|                                      | depends on it, because the sums of section 5 |
-|                                      | are exact.                                   |
+| sample bank in the same cycle        | order, and no request waits more than        |
+|                                      | LANES - 1 cycles (below). This is internal.  |
+|                                      | Only time depends on it, because the sums of |
+|                                      | section 5 are exact.                         |
 +--------------------------------------+----------------------------------------------+
 | ORIGIN write with QUEUE_LEVEL at 2   | SLVERR, nothing changes                      |
 +--------------------------------------+----------------------------------------------+
@@ -539,8 +562,36 @@ correct and the response shows which one occurred.
 | CLEAR_ERRORS and a new error in the  | The new error stays set.                     |
 | same core cycle                      |                                              |
 +--------------------------------------+----------------------------------------------+
+| Write accepted at the cfg edge just  | Dropped, with no response. A write whose     |
+| before cfg_rst_n is sampled low      | response was raised before cfg_rst_n was     |
+|                                      | sampled low has taken effect (section 7).    |
++--------------------------------------+----------------------------------------------+
+| ORIGIN write accepted while          | OKAY and pushed when core_rst_n is high at   |
+| core_rst_n is low                    | the next cfg edge, which decides the write,  |
+|                                      | otherwise SLVERR (section 7)                 |
++--------------------------------------+----------------------------------------------+
 | core_rst_n low while the cfg side    | Section 7                                    |
 | runs                                 |                                              |
 +--------------------------------------+----------------------------------------------+
 | cfg_rst_n low while the streams run  | Section 7                                    |
 +--------------------------------------+----------------------------------------------+
+
+Each of the four sample banks has its own arbiter. In every cycle in which a
+lane requests the bank, the arbiter grants the first requesting lane after the
+lane that it granted last, in the cyclic order 0, 1, ..., LANES - 1, 0. After a
+core reset it starts from lane 0. The granted lane becomes the last granted
+lane in every cycle with a grant, also when it was the only lane to request.
+Every other lane that asks for the granted word is served by the same read and
+does not move the order. A lane that is not granted presents the same request
+in the next cycle, so a request is granted at the latest in the LANES-th cycle
+in which it is presented. It waits at most LANES - 1 cycles, which is 2 cycles
+at LANES = 3.
+
+At the ports the arbitration is seen only in time. A lane reads the c
+candidates of a point in at most LANES x c cycles from its first request,
+against c cycles without contention, so no lane is held back without limit and
+every tile completes. The bound does not fix the time of a tile. The order of
+the grants decides which lane waits, and through the dispatch to the first free
+lane it also moves later points, so two arbiters that both keep the bound can
+finish one tile earlier or later than each other. The grid words, their order
+and every response are the same under any such order.

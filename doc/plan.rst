@@ -261,7 +261,31 @@ has no synchronizer and no asynchronous crossing.
 
 Each lane and the loader sit behind a clock gate (``kgrid_clock_gate``, the
 kit's ICGx1_ASAP7_75t_R). The gate enable is 1 whenever a flop behind it must
-change, reset included, and its test enable is ``scan_en``.
+change, reset included, and its test enable is ``scan_en``. In every other core
+cycle the enable is 0 and the gate is closed. The conditions for an enable of
+1 are listed in the table below.
+
++--------+-----------------------------------------------------------------+
+| Gate   | Enable is 1 in a core cycle in which                            |
++========+=================================================================+
+| Loader | ``core_rst_n`` is low, a sample beat is transferred, a beat is  |
+|        | held in the skid buffer, check, store or directory stage, a     |
+|        | loaded tile is being closed, a sample or directory write is     |
+|        | issued, an origin push, FLUSH or CLEAR_ERRORS from the cfg side |
+|        | is not yet taken, the sequencer takes a tile or releases a      |
+|        | half, or the writer completes a tile                            |
++--------+-----------------------------------------------------------------+
+| Lane   | ``core_rst_n`` is low, the sequencer offers the lane a point,   |
+|        | or the lane holds a point or a read in any stage from its       |
+|        | next-point register to its result                               |
++--------+-----------------------------------------------------------------+
+
+At the block boundary this means that every gate is closed while the block is
+idle, which is in every core cycle in which ``core_rst_n`` is high, STATUS.BUSY
+is 0 and no sample beat is transferred, except the core cycle that directly
+follows the cfg edge deciding an ORIGIN or CONTROL write (kgrid Interface
+Specification, section 6.1). A white-box bench checks this at every gate
+(section 11.1).
 
 6.2 Resets
 ----------
@@ -504,8 +528,11 @@ straps. Without it, a bin directory drew its current through a single M6 strap
 and dropped 2.5% (run 05).
 
 Static IR drop is limited to 2% per rail. It is judged at the typical corner
-(0.7 V), so each of VDD and VSS may drop 14 mV. The block is flat, and the whole
-2% belongs to its one level. The macros contribute 8 x 4 + 2 x 1 = 34 mW
+(0.7 V), so each of VDD and VSS may drop 14 mV. The block is flat and is
+signed off against the whole 2%, with its M9 pins as the sources. In the
+accelerator the drop of the chip grid adds to it, so the limit is shared
+between the two levels as the kgrid Integration Notes, section 5.3, give. The
+macros contribute 8 x 4 + 2 x 1 = 34 mW
 (about 49 mA at 0.7 V). The logic adds the power measured with the activity of
 the workload run.
 
@@ -551,6 +578,17 @@ every response with the model, checks the stream and AXI4-Lite protocols at the
 ports and prints BENCH PASS only when every check has passed. Test inputs are
 generated with fixed seeds into ``tests/cases/``. All runs together take under
 40 s.
+
+The closure of the clock gates (section 6.1) cannot be seen at the ports, so a
+second bench checks it from inside. It is the same testbench with the monitors
+of ``tb/kgrid_gate_checks.sv``, bound into the top and into every kit clock
+gate, and runs the errors, phases and arith runs. The block is taken as idle
+from the response of a STATUS read that shows BUSY at 0 until the next beat or
+reset, provided that no beat was taken in the four core cycles before the
+read's address handshake. In that time any gate enable of 1 fails the run,
+except in the three core cycles after each write handshake, the last of which
+follows the deciding edge. Sign-off counts this bench for coverage and
+mutants, but not at a release.
 
 The runs are listed in the table below, each selected by ``+test=NAME``.
 

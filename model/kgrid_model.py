@@ -213,25 +213,47 @@ def load_tile(beats, origin):
     raise ValueError("beat list ends inside a tile")
 
 
-def split_stream(beats, origins):
+def tile_length(beats):
+    """Beats of the tile at the head of a beat list, or None when the list ends inside it."""
+    for index, beat in enumerate(beats[:MAX_BEATS]):
+        if beat.last:
+            return index + 1
+    return MAX_BEATS if len(beats) >= MAX_BEATS else None
+
+
+def split_stream(beats, origins, resets=()):
     """Tiles of a beat stream, each with the next origin.
 
     After a tile closed by the framing rule, the beats up to and including the
     next TLAST are discarded and take no origin. The origins are those that the
-    tiles take, so origins emptied by FLUSH are not listed."""
+    tiles take, so origins emptied by FLUSH or by a core reset are not listed.
+
+    A core reset falls before each beat index in resets. It ends a discard, and
+    a tile that it cuts is lost with the origin that the tile took. The beat
+    after the reset starts a new tile."""
     tiles = []
-    position = 0
-    for origin in origins:
-        if position >= len(beats):
-            break
-        tile = load_tile(beats[position:], origin)
-        tile.first = position
-        position += tile.beats
-        tiles.append(tile)
-        if tile.framing:
-            while position < len(beats) and not beats[position].last:
-                position += 1
-            position += 1
+    origins = list(origins)
+    bounds = sorted(resets) + [len(beats)]
+    start = 0
+    for end in bounds:
+        position = start
+        while position < end and origins:
+            length = tile_length(beats[position:end])
+            origin = origins.pop(0)
+            if length is None and end == len(beats):
+                raise ValueError("beat list ends inside a tile")
+            if length is None:
+                break
+            tile = load_tile(beats[position:position + length], origin)
+            tile.first = position
+            position += tile.beats
+            tiles.append(tile)
+            if tile.framing:
+                while position < end and not beats[position].last:
+                    position += 1
+                if position < end:
+                    position += 1
+        start = end
     return tiles
 
 

@@ -168,6 +168,30 @@ def test_tile_after_a_512_beat_tile_is_discarded():
     assert tiles[1].origin == (40, 50) and len(tiles[1].samples) == 6
 
 
+def test_core_reset_ends_the_discard():
+    good = km.pack_sample(25 << 7, 35 << 7, 1, 1)
+    beats = full_beats(512 + 300, good)
+    beats[-1].last = True
+    beats += km.beats_from_samples([good] * 6)
+    # Reset 100 beats into the discard: the remaining 200 beats form a tile.
+    tiles = km.split_stream(beats, [(20, 30), (20, 30), (20, 30)], resets=[612])
+    assert [tile.first for tile in tiles] == [0, 612, 812]
+    assert tiles[1].beats == 200 and not tiles[1].framing
+    assert len(tiles[1].samples) == 400
+    assert len(km.split_stream(beats, [(20, 30), (20, 30)])) == 2
+
+
+def test_core_reset_loses_the_tile_it_cuts():
+    good = km.pack_sample(25 << 7, 35 << 7, 1, 1)
+    other = km.pack_sample(45 << 7, 55 << 7, 1, 1)
+    beats = km.beats_from_samples([good] * 40) + km.beats_from_samples([other] * 8)
+    tiles = km.split_stream(beats, [(20, 30), (21, 30), (40, 50)], resets=[10])
+    assert [(tile.first, tile.origin) for tile in tiles] == [(10, (21, 30)), (20, (40, 50))]
+    assert [len(tile.samples) for tile in tiles] == [20, 8]
+    with pytest.raises(ValueError):
+        km.split_stream(beats[:10], [(20, 30)])
+
+
 def test_empty_window_points():
     corner = km.pack_sample(25 << 7, 25 << 7, 0x1000, 0)
     tile = single_tile([corner, corner], (12, 12))

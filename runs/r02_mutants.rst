@@ -31,19 +31,30 @@ channel 1 or 4 cfg cycles ahead, and the mutant fails there.
 2 Survivors
 ===========
 
-Six mutants survive. Each was run against all twelve runs with a copy of the
-bench that hashes every output port in every core cycle, and none changes a
-grid word, a status bit or a response. No test was added for them, for the
-reasons in the table below.
+2.1 Status
+----------
+
+Six mutants survived the run of section 1. The bank arbitration and the
+loader's clock gate, which four of them change, have since been specified: the
+round-robin order and its bound in the kgrid Interface Specification, section
+8, and the closure of the clock gates in the kgrid Block Specification,
+section 6.1. The status of each survivor is given in the table below.
 
 +---------+-------------------------------------+------------------------------------------------+
-| Mutant  | Change                              | Why no port sees it                            |
+| Mutant  | Change                              | Status                                         |
 +=========+=====================================+================================================+
-| 4, 103  | Round-robin priority of bank 3 or   | Only the grant order changes. Every bank still |
-|         | bank 1 never updates (fixed         | grants one request a cycle, and the writer's   |
-|         | priority)                           | credit stops dispatch before a lane can        |
-|         |                                     | starve. Run lengths moved by -59 to +27        |
-|         |                                     | cycles, in both directions.                    |
+| 100,    | Loader clock-gate enable held at 1  | Caught by the white-box bench, run             |
+| 108     |                                     | ``kgrid_tb.test=errors``, at the first edge    |
+|         |                                     | after the first STATUS read with BUSY at 0     |
+|         |                                     | (section 2.2)                                  |
++---------+-------------------------------------+------------------------------------------------+
+| 4       | Round-robin order of bank 3 is not  | Survives. The mutant keeps the bound of 2      |
+|         | moved when lane 0 is granted alone  | waiting cycles and changes only time at the    |
+|         |                                     | ports (section 2.3).                           |
++---------+-------------------------------------+------------------------------------------------+
+| 103     | Round-robin order of bank 1 never   | Survives. The bound is broken inside, but the  |
+|         | moves (fixed priority, lane 0       | ports see only time, in both directions        |
+|         | first)                              | (section 2.3).                                 |
 +---------+-------------------------------------+------------------------------------------------+
 | 11      | Bit 26 (ky bit 10) of the second    | The lanes form dx and dy from the low ten bits |
 |         | sample's stored word stuck at 0     | of the difference, exact within the 3 x 3 bin  |
@@ -55,9 +66,100 @@ reasons in the table below.
 |         |                                     | the sequencer has taken the waiting tile's     |
 |         |                                     | origin before a half is free for that beat.    |
 +---------+-------------------------------------+------------------------------------------------+
-| 100,    | Loader clock-gate enable held at 1  | The gate only saves power. Every loader flop   |
-| 108     |                                     | that must change is enabled by the real terms. |
-+---------+-------------------------------------+------------------------------------------------+
 
-These arguments rest on reading the RTL and on the port trace of the twelve
-runs at one seed. They are not formal proofs.
+The arguments for 11 and 90 rest on reading the RTL and on the port trace of
+the twelve runs at one seed, with a copy of the bench that hashes every output
+port in every core cycle. They are not formal proofs.
+
+``signoff run signoff/kgrid.toml --only mutants`` was run again at draw 0 on
+the frozen RTL (commit b744e0e) with the white-box bench added. The shares
+before and after are compared in the table below. Only the top-level bench
+binds at a release, so the control share at a release stays at 16 of 20.
+
++--------------------------------+----------+-----------+------------------------------+
+| Item                           | Bar      | Section 1 | With the white-box bench     |
++================================+==========+===========+==============================+
+| Mutants caught, all modules    | 26 of 30 | 28 of 30  | 28 of 30 (93.3%)             |
++--------------------------------+----------+-----------+------------------------------+
+| Mutants caught, control logic  | 14 of 20 | 16 of 20  | 18 of 20 (90.0%), 16 of 20   |
+|                                |          |           | (80.0%) by the top-level     |
+|                                |          |           | bench alone                  |
++--------------------------------+----------+-----------+------------------------------+
+| Survivors                      |          | 4, 11,    | 4, 11, 90, 103               |
+|                                |          | 90, 100,  |                              |
+|                                |          | 103, 108  |                              |
++--------------------------------+----------+-----------+------------------------------+
+
+With the change, ``signoff run signoff/kgrid.toml --only design,bench,coverage``
+passes. All twelve runs pass, and line and branch coverage stay at 100% by the
+top-level bench alone.
+
+2.2 Clock Gates
+---------------
+
+No port shows whether a gate is closed, because every flop behind a gate is
+also enabled by its own terms. The white-box bench is the top-level testbench
+with the monitors of ``tb/kgrid_gate_checks.sv``. One monitor is bound into
+``kgrid`` and decides from the ports alone when the block is idle. The others
+are bound into every instance of the kit cell ICGx1_ASAP7_75t_R and fail the
+run on an enable of 1 in an idle cycle. It runs errors, phases and arith, and
+is listed under ``[[extra_bench]]`` in ``signoff/kgrid.toml``. Sign-off counts
+it for coverage and mutants, but not at a release.
+
+Mutants are simulated on a flattened netlist in which every internal net is
+renamed. Only the instances of the kit clock gates and of the SRAM macros keep
+their names, so a bench can reach a gate through its cell and nothing else. A
+probe bound into ``kgrid`` that named ``loader.clock_enable`` elaborated on the
+RTL and stopped the mutant build::
+
+    %Error: .../hier_probe.sv:2:63: Can't find definition of 'loader' in dotted
+            scope/variable: 'kgrid_tb.dut.loader'
+
+Mutants 100 and 108 fail in the errors run with these lines::
+
+    ERROR gate kgrid_tb.dut.loader.clock_gate.icg.gate_monitor: enable is 1 at 832000 while the block is idle
+    BENCH FAIL clock gate open in an idle cycle
+
+Each check of the monitors was seen to fail once. A lane enable forced to 1 in
+a copy of the RTL fails the errors run with the same lines for
+``g_lane[0]``. With the STATUS word address changed to one that no run reads,
+every gate stays unchecked, and without the binding into the clock gates no
+gate is found. Both fail the errors run.
+
+2.3 Bank Arbitration
+--------------------
+
+Mutant 4 skips the update of the order only in a cycle in which lane 0 alone
+requests bank 3. No other lane waits at that bank in such a cycle, and each
+grant of a waiting request still moves the order, so no request waits more
+than 2 cycles. The mutant keeps the bound and
+breaks only the rule that a lone grant moves the order. Mutant 103 leaves
+bank 1 at fixed priority, which breaks the bound. In an outside copy of the
+RTL with each change written in and a monitor on the lane requests, the
+longest wait over the twelve runs was 2 cycles as written and with the change
+of mutant 4, and up to 6 cycles with the change of mutant 103.
+
+At the ports both mutants change only time. A copy of the bench that prints
+the time of each tile, from its first accepted beat to its last word, was run
+on the mutated netlist that ``--only mutants`` builds, with each tile loaded
+and computed alone. The times are given in the table below. The directed tile
+holds one sample in bin column 2 and eleven in bin column 7 of every bin row,
+plus one in bin 0, so that lanes on different bin rows meet on bank 1. The
+random tiles are 208 tiles of 8 to 324 samples, from 8 seeded draws of per-bin
+counts.
+
++------------------------------------+-------------+-------------+-------------+
+| Tiles                              | As written  | Mutant 103  | Mutant 4    |
++====================================+=============+=============+=============+
+| Directed tile, 97 samples          | 635 cycles  | 701 cycles  | 635 cycles  |
++------------------------------------+-------------+-------------+-------------+
+| 208 random tiles, change per tile  |             | -23 to +32  | -23 to +28  |
+|                                    |             | cycles      | cycles      |
++------------------------------------+-------------+-------------+-------------+
+
+Mutant 4 keeps the bound and still moves tile times as far as fixed priority
+does, in both directions. A limit on tile time that follows from the bound
+therefore cannot separate either mutant from the design. A limit set between
+635 and 701 cycles for the directed tile would be taken from this RTL rather
+than from the specification, so none was added. Both mutants stay open, with
+the order and the bound specified and checked by no test.

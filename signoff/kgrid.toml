@@ -72,3 +72,15 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
           "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
           "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word aligned, and no register holds write data above bit 24"
+
+# -----------------------------------------------------------------------------
+# Benches
+# -----------------------------------------------------------------------------
+
+# The top-level bench with monitors bound into the kit clock gates and the top.
+# It checks that the gates close while the block is idle, which no port shows.
+# It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top      = "kgrid_tb"
+files    = ["tb/kgrid_tb.sv", "tb/kgrid_gate_checks.sv"]
+plusargs = ["+test=errors", "+test=phases", "+test=arith"]

@@ -694,10 +694,31 @@ module kgrid_tb;
     wait_tiles(last_tile);
   endtask
 
+  // Tile t loads into the half of tile t - 2, which is released once every
+  // read of that tile has been granted. A point reaches the writer 15 cycles
+  // after its last grant, so with its origin queued and its beat offered, tile
+  // t must start before the last word of tile t - 2 has left.
+  function automatic void check_half_reuse(int first, int last);
+    int earliest;
+    earliest = WATCHDOG_CYCLES;
+    for (int tile = first + 2; tile < last; tile++) begin
+      int lead;
+      lead = core_cycles(tile_start_time[tile], tile_done_time[tile - 2]);
+      if (lead < earliest)
+        earliest = lead;
+      if (lead <= 0)
+        fail($sformatf("tile %0d started %0d core cycles after the last word of tile %0d, whose half it reuses",
+                       tile, -lead, tile - 2));
+    end
+    $display("half reuse: smallest lead of a first beat over the last word of tile t - 2 is %0d core cycles",
+             earliest);
+  endfunction
+
   task automatic run_workload();
     load_kernel_set(0, 1'b0);
     run_stream(0, 100, 0, tile_total);
     print_throughput("throughput_pct", 0, tile_total);
+    check_half_reuse(0, tile_total);
     final_status(tile_total, 0);
   endtask
 
@@ -858,9 +879,11 @@ module kgrid_tb;
     int          discard_end;
     int          discard_half;
     real         discard_done_time;
+    int          first_x;
     held         = int'(param(0));
     discard_end  = int'(param(1));
     discard_half = (held + discard_end) / 2;
+    first_x      = int'(param(3));
     load_kernel_set(0, 1'b0);
     sink_ready_pct = 100;
 
@@ -868,7 +891,7 @@ module kgrid_tb;
     push_origin(0);
     write_expect(ADDR_ORIGIN, param(2), 4'hF, OKAY, "ORIGIN of tile B");
     @(posedge core_clk);
-    source_stop = beat_total;
+    source_stop = tile_first[first_x];
     read_status(status);
     while ((status & QUEUE_LEVEL) == 32'h4)
       read_status(status);
@@ -916,8 +939,106 @@ module kgrid_tb;
     if (words_received > WORDS_PER_TILE)
       fail($sformatf("%0d words out before tile C started, 144 expected at most", words_received));
     push_origin(2);
+    wait_tiles(first_x);
+    final_status(first_x, 0);
+
+    discard_with_halves_busy(first_x);
+    core_reset_in_discard(int'(param(4)), int'(param(5)));
+  endtask
+
+  // Tile X waits on the blocked sink in one half and tile Y, closed at 512
+  // beats, in the other, so the rest of tile W is discarded with no half free.
+  task automatic discard_with_halves_busy(int first);
+    logic [31:0] status;
+    int          tile_z;
+    int          discard_end;
+    tile_z      = first + 2;
+    discard_end = tile_first[tile_z];
+    sink_block  = 1'b1;
+    push_origin(first);
+    push_origin(first + 1);
+    @(posedge core_clk);
+    source_stop = tile_end[tile_z];
+    read_status(status);
+    while ((status & HOLD) == 0)
+      read_status(status);
+    if (tiles_started != first + 2 || expect_tile != first)
+      fail($sformatf("HOLD with %0d tiles started and tile %0d out, expected tiles X and Y both loaded",
+                     tiles_started, expect_tile));
+
+    // Discard with both halves busy
+    write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH with both halves busy");
+    for (int wait_cycles = 0; wait_cycles < 400 && source_next < discard_end; wait_cycles++)
+      @(posedge core_clk);
+    if (source_next != discard_end)
+      fail($sformatf("discard stopped at beat %0d of %0d with both buffer halves busy", source_next,
+                     discard_end));
+
+    // Tile Z must now wait for a half. A beat taken here means that a half was
+    // free, and the discard above did not meet two busy halves.
+    push_origin(tile_z);
+    repeat (100)
+      @(posedge core_clk);
+    if (source_next != discard_end || expect_tile != first)
+      fail($sformatf("source at beat %0d, tile %0d out, with the sink blocked: expected beat %0d held",
+                     source_next, expect_tile, discard_end));
+    status_expect(HOLD | QUEUE_LEVEL | BUSY | TILE_COUNT, {16'(first), 16'h0000} | BUSY | 32'h2,
+                  "tile Z waits for a free half");
+
+    sink_block = 1'b0;
+    wait_tiles(tile_z + 1);
+    final_status(tile_z + 1, tile_errors(first) | tile_errors(first + 1) | tile_errors(tile_z));
+    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS after tile Z");
+  endtask
+
+  // Tile E is closed at 512 beats, and core_rst_n falls inside the discard of
+  // tile V that follows FLUSH. The rest of tile V is then tile F.
+  task automatic core_reset_in_discard(int first, int reset_beat);
+    logic [31:0] status;
+    int          tile_f;
+    tile_f = first + 1;
+    push_origin(first);
+    @(posedge core_clk);
+    source_stop = reset_beat;
+    read_status(status);
+    while ((status & HOLD) == 0)
+      read_status(status);
+    wait_tiles(first + 1);
+    wait_idle();
+    status_expect(STATUS_USED, {16'(first + 1), 16'h0000} | HOLD | tile_errors(first), "HOLD after tile E");
+    write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH after tile E");
+    for (int wait_cycles = 0; wait_cycles < 400 && source_next < reset_beat; wait_cycles++)
+      @(posedge core_clk);
+    if (source_next != reset_beat)
+      fail($sformatf("discard stopped at beat %0d before the core reset at beat %0d", source_next, reset_beat));
+
+    // The source goes on offering tile V through the reset. It is let go only
+    // after the first reset edge, so that no beat meets the falling reset.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    source_stop = beat_total;
+    $display("core reset %0d beats into the discard", reset_beat - tile_end[first]);
+    repeat (2)
+      @(posedge core_clk);
+    status_expect(STATUS_USED | CORE_RESET, CORE_RESET, "core reset in the discard");
+    write_expect(ADDR_ORIGIN, origin_of(tile_f), 4'hF, SLVERR, "ORIGIN in core reset");
+    repeat (20)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // With the discard ended and no origin queued, the offered beat must wait.
+    repeat (40)
+      @(posedge core_clk);
+    if (source_next != reset_beat)
+      fail($sformatf("beat %0d taken after the core reset with no origin queued, so the discard went on",
+                     reset_beat));
+    status_expect(STATUS_USED, 0, "after the core reset in the discard");
+
+    feed_origins(tile_f, tile_total);
     wait_tiles(tile_total);
-    final_status(tile_total, 0);
+    final_status(tile_total - tile_f, tile_errors(tile_f) | tile_errors(tile_f + 1));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -944,7 +1065,7 @@ module kgrid_tb;
       @(posedge core_clk);
     status_expect(BUSY, BUSY, "BUSY before the refused writes");
     write_expect(ADDR_RADIUS_SQ, set_word(other, 0), 4'hF, SLVERR, "RADIUS_SQ while busy");
-    for (int k = 0; k < 48; k += 5)
+    for (int k = 0; k < 48; k++)
       write_expect(ADDR_KERNEL + 8'(4 * k), set_word(other, 1 + k), 4'hF, SLVERR,
                    $sformatf("KERNEL[%0d] while busy", k));
     check_kernel_set(0, "after writes while busy");
@@ -1009,13 +1130,16 @@ module kgrid_tb;
     logic [31:0] status;
     real         release_time;
     int          resume_tile;
+    int          edge_tile;
     resume_tile = int'(param(1));
+    edge_tile   = int'(param(2));
     load_kernel_set(0, 1'b0);
     sink_ready_pct = 100;
 
-    // Toggles left odd by one FLUSH and five ORIGIN writes, so that a toggle
-    // that survives the reset on one side only shows up as an event.
-    write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH before the first origin");
+    // Toggles left odd by one FLUSH, one CLEAR_ERRORS and five ORIGIN writes,
+    // so that a toggle that survives the reset on one side only shows up as an
+    // event.
+    write_expect(ADDR_CONTROL, 32'h3, 4'hF, OKAY, "FLUSH and CLEAR_ERRORS before the first origin");
     fork
       feed_origins(0, resume_tile);
     join_none
@@ -1043,6 +1167,7 @@ module kgrid_tb;
     expect_point = 0;
     status_expect(STATUS_USED | CORE_RESET, CORE_RESET, "in core reset");
     write_expect(ADDR_ORIGIN, origin_of(resume_tile), 4'hF, SLVERR, "ORIGIN in core reset");
+    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS in core reset");
     repeat (40)
       @(posedge core_clk);
 
@@ -1086,8 +1211,57 @@ module kgrid_tb;
     $display("s_axis_tready rose %0d core cycles after the ORIGIN write", core_cycles(write_time, ready_rise_time));
 
     check_kernel_set(0, "after core reset");
-    run_stream(0, 100, resume_tile + 1, tile_total);
-    final_status(tile_total - resume_tile, 0);
+    run_stream(0, 100, resume_tile + 1, edge_tile);
+
+    // The last tile's order error comes after the reset. No CLEAR_ERRORS from
+    // before or during the reset may clear it, and the next one must.
+    final_status(edge_tile - resume_tile, tile_errors(edge_tile - 1));
+    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS after core reset");
+    status_expect(STATUS_USED, {16'(edge_tile - resume_tile), 16'h0000}, "CLEAR_ERRORS after core reset");
+
+    // ORIGIN writes accepted in an idle core reset, decided on either side of its end
+    origin_at_reset_end(STALE_ORIGIN, 1'b1, origin_of(edge_tile - 1));
+    origin_at_reset_end(origin_of(edge_tile), 1'b0, origin_of(edge_tile - 1));
+    release_tile(edge_tile);
+    wait_tiles(edge_tile + 1);
+    final_status(1, tile_errors(edge_tile));
+  endtask
+
+  // The write is accepted at a cfg edge with core_rst_n low and decided at the
+  // next cfg edge. core_rst_n is first sampled high either at that edge, which
+  // makes the write OKAY and pushes the origin, or one core cycle after it,
+  // which leaves SLVERR.
+  task automatic origin_at_reset_end(input logic [31:0] origin, input bit decided_in_reset,
+                                     input logic [31:0] origin_before);
+    logic [1:0] response;
+    logic [1:0] expected;
+    real        release_time;
+    int         release_cycles;
+    string      what;
+    expected       = decided_in_reset ? SLVERR : OKAY;
+    release_cycles = decided_in_reset ? 3 : 2;
+    what           = decided_in_reset ? "ORIGIN decided at the last cfg edge of core reset"
+                                      : "ORIGIN accepted in core reset and decided after it";
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (8)
+      @(posedge core_clk);
+
+    write_request(ADDR_ORIGIN, origin, 4'hF);
+    repeat (release_cycles - 1)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n   = 1'b1;
+    release_time = $realtime + period_ns / 2.0;
+    if (core_cycles(write_time, release_time) != release_cycles)
+      fail($sformatf("%s: core_rst_n first sampled high %0d core cycles after the accepting edge, wanted %0d",
+                     what, core_cycles(write_time, release_time), release_cycles));
+    write_response(response);
+    if (response !== expected)
+      fail($sformatf("%s: response %b, expected %b", what, response, expected));
+
+    status_expect(STATUS_USED, decided_in_reset ? 32'h0 : 32'h2, what);
+    read_expect(ADDR_ORIGIN, decided_in_reset ? origin_before : origin, OKAY, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1099,17 +1273,19 @@ module kgrid_tb;
     logic [1:0]  write_resp;
     logic [1:0]  read_resp;
     logic [31:0] level_before;
+    logic [31:0] errors_before;
     real         release_time;
     int          beats_before;
     int          started_before;
     load_kernel_set(0, 1'b0);
     sink_ready_pct = 100;
 
-    // One FLUSH and five ORIGIN writes leave both toggles at 1. Two origins
-    // are queued at the reset, because a false FLUSH and a false push together
-    // would leave a queue of one unchanged.
+    // One FLUSH, one CLEAR_ERRORS and five ORIGIN writes leave the three
+    // toggles at 1. Two origins are queued at the reset, because a false FLUSH
+    // and a false push together would leave a queue of one unchanged.
     write_expect(ADDR_ORIGIN, STALE_ORIGIN, 4'hF, OKAY, "stale ORIGIN");
     write_expect(ADDR_CONTROL, 32'h1, 4'hF, OKAY, "FLUSH of the stale origin");
+    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS ahead of the traffic");
     status_expect(QUEUE_LEVEL, 0, "queue after FLUSH");
     fork
       feed_origins(0, 3);
@@ -1124,9 +1300,12 @@ module kgrid_tb;
     write_request(ADDR_ORIGIN, origin_of(3), 4'hF);
     read_status(status);
     level_before   = status & QUEUE_LEVEL;
+    errors_before  = status & ERRORS;
     started_before = tiles_started;
     if (level_before !== 32'h4)
       fail($sformatf("QUEUE_LEVEL before cfg reset is %0d, expected 2", level_before >> 1));
+    if (errors_before !== tile_errors(1))
+      fail($sformatf("error bits before cfg reset are %08h, expected %08h", errors_before, tile_errors(1)));
     if (!s_axil_bvalid)
       fail("no write response for the ORIGIN write before cfg reset");
     @(negedge core_clk);
@@ -1171,9 +1350,50 @@ module kgrid_tb;
       fail($sformatf("QUEUE_LEVEL after cfg reset is %0d, %0d before", (status & QUEUE_LEVEL) >> 1,
                      level_before >> 1));
 
+    // The error of tile 1 must outlast the reset, and the first CLEAR_ERRORS after it must clear it.
+    if ((status & ERRORS) !== errors_before)
+      fail($sformatf("error bits after cfg reset are %08h, %08h before", status & ERRORS, errors_before));
+    write_expect(ADDR_CONTROL, 32'h2, 4'hF, OKAY, "CLEAR_ERRORS after cfg reset");
+    status_expect(ERRORS, 0, "CLEAR_ERRORS after cfg reset");
+
     check_kernel_set(0, "after cfg reset");
     run_stream(0, 100, 4, tile_total);
-    final_status(tile_total, 0);
+    final_status(tile_total, tile_errors(tile_total - 1));
+
+    // CLEAR_ERRORS with cfg_rst_n sampled low at its deciding edge, then one edge later
+    clear_at_cfg_reset(1'b0, {16'(tile_total), 16'h0000} | tile_errors(tile_total - 1),
+                       "CLEAR_ERRORS with cfg_rst_n low at its deciding edge");
+    clear_at_cfg_reset(1'b1, {16'(tile_total), 16'h0000}, "CLEAR_ERRORS with cfg_rst_n low after its response");
+  endtask
+
+  // The write is accepted at one cfg edge and decided at the next. cfg_rst_n
+  // is sampled low either at the deciding edge, which drops the write, or at
+  // the edge after it, which drops only the raised response.
+  task automatic clear_at_cfg_reset(input bit response_raised, input logic [31:0] expected, input string what);
+    real reset_time;
+    int  reset_cycles;
+    reset_cycles = response_raised ? 4 : 2;
+    write_request(ADDR_CONTROL, 32'h2, 4'hF);
+    if (s_axil_bvalid)
+      fail($sformatf("%s: response raised at the edge that accepts the write", what));
+    if (response_raised) begin
+      @(posedge cfg_clk);
+      @(negedge core_clk);
+      if (!s_axil_bvalid || s_axil_bresp !== OKAY)
+        fail($sformatf("%s: no OKAY response one cfg edge after the write was accepted", what));
+    end
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    reset_time = $realtime;
+    if (core_cycles(write_time, reset_time) != reset_cycles)
+      fail($sformatf("%s: cfg_rst_n sampled low %0d core cycles after the accepting edge, wanted %0d", what,
+                     core_cycles(write_time, reset_time), reset_cycles));
+    repeat (3)
+      @(posedge cfg_clk);
+    @(negedge core_clk);
+    cfg_rst_n  = 1'b1;
+    write_lock = 1'b0;
+    status_expect(STATUS_USED, expected, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1263,16 +1483,20 @@ module kgrid_tb;
 
   // One run per +test=NAME, each followed by +period_ns=P:
   //
-  //   workload      8 radial tiles of 1,024 samples at full rate, FIGURE throughput_pct and cycles (DR-6)
+  //   workload      8 radial tiles of 1,024 samples at full rate, FIGURE throughput_pct and cycles, half reuse
+  //                 ahead of the last word two tiles back (DR-6)
   //   random        random tiles, origins at the grid edges, random kernel and radius, gaps on both streams
   //   sparse        empty windows, one-sample tile, bin jumps, crowded bins, sparse throughput (DR-1, DR-5)
   //   errors        REGION, ORDER and KEEP errors, all-dropped tile, STATUS and register rules, AW and W apart (DR-1)
-  //   framing       lost TLAST closes the tile at 512 beats, HOLD until FLUSH, rest of the tile discarded (DR-7)
+  //   framing       lost TLAST closes the tile at 512 beats, HOLD until FLUSH, rest of the tile discarded (DR-7,
+  //                 DR-13), also with both buffer halves busy, and core_rst_n inside a discard
   //   backpressure  long and random stalls of m_axis_tready
-  //   kernel_busy   RADIUS_SQ and KERNEL writes while busy and at the cycle busy rises
-  //   core_reset    core_rst_n alone in mid-traffic with odd toggles, ORIGIN write in the first cycle after
+  //   kernel_busy   RADIUS_SQ and every KERNEL write refused while busy, writes at the cycle busy rises
+  //   core_reset    core_rst_n alone in mid-traffic with odd toggles, ORIGIN write in the first cycle after,
+  //                 CLEAR_ERRORS before, during and after, ORIGIN decided on either side of a reset end (DR-14)
   //   cfg_reset     cfg_rst_n alone in mid-traffic with odd toggles and a response pending, access in the first
-  //                 cycle after
+  //                 cycle after, error bits kept through it, CLEAR_ERRORS before and after, and dropped or kept
+  //                 by a reset at or after its deciding edge (DR-14)
   //   phases        ORIGIN pushes around the pop and error beats on both cfg_clk phases (DR-2)
   //   arith         radius edge, r squared 6.25, segment ends, full-scale accumulate (DR-3, DR-4)
   //   back_to_back  consecutive tiles with far origins and dense last bins (DR-12)

@@ -49,11 +49,11 @@ class Case:
                                special=special_beat, phase=phase, count=len(beats)))
         return len(self.tiles) - 1
 
-    def add_stream(self, beats, origins):
+    def add_stream(self, beats, origins, resets=()):
         """Append beats and the tiles that the model finds in them."""
         base = len(self.beats)
         self.beats.extend(beats)
-        tiles = km.split_stream(beats, origins)
+        tiles = km.split_stream(beats, origins, resets)
         for tile in tiles:
             self.tiles.append(dict(first=base + tile.first, origin=tile.origin, kernel_set=0, alt_set=0,
                                    special=None, phase=0, count=tile.beats))
@@ -291,6 +291,38 @@ def framing():
     case.params[0] = km.MAX_BEATS
     case.params[1] = discard_end
     case.params[2] = km.origin_word(*origin_b)
+
+    # Tile Y loses its TLAST while tile X still holds the other buffer half,
+    # so the rest of tile W is discarded with both halves busy. Tile W lies far
+    # from tile Y, so its samples in the closed tile are dropped.
+    origin_x, origin_y, origin_w, origin_z = (200, 200), (212, 200), (400, 60), (236, 200)
+    held = km.beats_from_samples(random_tile_words(generator, origin_x, 200))
+    lost = km.beats_from_samples(random_tile_words(generator, origin_y, 100))
+    lost[-1].last = False
+    rest = km.beats_from_samples(random_tile_words(generator, origin_w, 1200))
+    next_z = km.beats_from_samples(random_tile_words(generator, origin_z, 60))
+    first_x = len(case.tiles)
+    tiles = case.add_stream(held + lost + rest, [origin_x, origin_y])
+    case.add_stream(next_z, [origin_z])
+    assert tiles[1].framing and tiles[1].first + km.MAX_BEATS < len(held) + len(lost) + len(rest)
+    case.params[3] = first_x
+
+    # Tile E loses its TLAST, and a core reset falls 60 beats into the discard
+    # of tile V. The rest of tile V then forms tile F on the next origin, which
+    # is that of tile V.
+    origin_e, origin_v, origin_g = (60, 420), (300, 300), (84, 420)
+    base = len(case.beats)
+    lost = km.beats_from_samples(random_tile_words(generator, origin_e, 100))
+    lost[-1].last = False
+    rest = km.beats_from_samples(random_tile_words(generator, origin_v, 1200))
+    next_g = km.beats_from_samples(random_tile_words(generator, origin_g, 40))
+    reset_beat = km.MAX_BEATS + 60
+    first_e = len(case.tiles)
+    tiles = case.add_stream(lost + rest + next_g, [origin_e, origin_v, origin_g], resets=[reset_beat])
+    assert [tile.first for tile in tiles] == [0, reset_beat, len(lost) + len(rest)]
+    assert tiles[0].framing and len(lost) + len(rest) - reset_beat < km.MAX_BEATS
+    case.params[4] = first_e
+    case.params[5] = base + reset_beat
     case.write()
 
 
@@ -338,9 +370,17 @@ def core_reset():
     case.add_tile(km.beats_from_samples(random_tile_words(generator, origins[1], 1024)), origins[1])
     case.add_tile(km.beats_from_samples(random_tile_words(generator, origins[2], 800)), origins[2])
     case.add_tile(km.beats_from_samples(random_tile_words(generator, origins[3], 300)), origins[3])
-    case.add_tile(km.beats_from_samples(random_tile_words(generator, origins[4], 99)), origins[4])
+    words = random_tile_words(generator, origins[4], 99)
+    words[60] = sample_in_bin(generator, origins[4], 0)
+    assert km.load_tile(km.beats_from_samples(words), origins[4]).errors == km.ERR_ORDER
+    case.add_tile(km.beats_from_samples(words), origins[4])
+
+    # Tile 5 runs on the origin written at the end of a later, idle core reset.
+    edge_origin = (70, 10)
+    edge_tile = case.add_tile(km.beats_from_samples(random_tile_words(generator, edge_origin, 40)), edge_origin)
     case.params[0] = case.tiles[2]["first"] + 200
     case.params[1] = 3
+    case.params[2] = edge_tile
     case.write()
 
 
@@ -348,9 +388,18 @@ def cfg_reset():
     generator = random.Random(909)
     case = Case("cfg_reset")
     case.add_set(km.RADIUS_SQ_MAX, KB)
-    for origin, count in [((300, 300), 500), ((312, 300), 900), ((324, 300), 700), ((336, 300), 120),
-                          ((348, 300), 60)]:
-        case.add_tile(km.beats_from_samples(random_tile_words(generator, origin, count)), origin)
+    outside = km.pack_sample(0, 0, 0x1000, 0x1000)
+    for index, (origin, count) in enumerate([((300, 300), 500), ((312, 300), 900), ((324, 300), 700),
+                                             ((336, 300), 120), ((348, 300), 60)]):
+        words = random_tile_words(generator, origin, count)
+
+        # A region error in tile 1 ahead of the reset, and an order error in the last tile
+        if index == 1:
+            words[10] = outside
+        if index == 4:
+            words[30] = sample_in_bin(generator, origin, 0)
+        case.add_tile(km.beats_from_samples(words), origin)
+    assert km.load_tile(km.beats_from_samples(words), origin).errors == km.ERR_ORDER
     case.params[0] = case.tiles[1]["first"] + 50
     case.write()
 
