@@ -211,7 +211,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Pins on which an earlier attempt stopped with DRT-1231 (see route.mk)
+# Pins on which an earlier attempt stopped with DRT-1231, a router
+# limitation that route.mk describes
 set handle [open $::env(ECO_BLOCKED)]
 set blocked [lsort -unique [regexp -all -inline {\S+} [read $handle]]]
 close $handle

@@ -47,10 +47,14 @@ ECO ?= 1
 
 eco: $(PNR)/9_hold.odb
 
-# Incremental detailed routing can stop with DRT-1231 on a pin without an
-# access point, on a net that the ECO did not touch. The pin is taken from
-# the log, and the step runs again with that net's wires destroyed as well,
-# at most three times. Both steps share the list of such pins.
+# Router workaround. A routing window of the incremental detailed route
+# loads every net whose wire ends inside it, and stops with DRT-1231 when
+# such a pin has no access point inside the window. An existing wire can end
+# on a pin's M2 bar (the scan flops' SE) away from the pin's access points,
+# so a window edge between the two stops the step on a net the ECO never
+# touched. The pin is taken from the log, and the step runs again with that
+# net's wires destroyed, so that it is routed from its access points, at
+# most three times. Both steps share the list of such pins.
 ECO_BLOCKED := $(PNR)/eco_blocked_pins.txt
 
 define eco_step
