@@ -596,7 +596,8 @@ The runs are listed in the table below, each selected by ``+test=NAME``.
 | Run          | Checks                                                   | Finding |
 +==============+==========================================================+=========+
 | workload     | At least 8 tiles of 1,024 samples, both streams at full  | DR-6    |
-|              | rate, throughput figure, activity for power              |         |
+|              | rate, throughput figure, activity for power, each tile's |         |
+|              | first beat before the last word of the tile two earlier  |         |
 +--------------+----------------------------------------------------------+---------+
 | random       | Random tiles, origins and kernels                        |         |
 +--------------+----------------------------------------------------------+---------+
@@ -607,18 +608,21 @@ The runs are listed in the table below, each selected by ``+test=NAME``.
 | errors       | Region, order and keep errors, a tile with every sample  | DR-1    |
 |              | dropped, STATUS read back                                |         |
 +--------------+----------------------------------------------------------+---------+
-| framing      | One TLAST removed, recovery by FLUSH                     | DR-7    |
+| framing      | One TLAST removed, recovery by FLUSH, a core reset in a  | DR-7,   |
+|              | post-FLUSH discard, a discard with both halves busy      | DR-13   |
 +--------------+----------------------------------------------------------+---------+
 | backpressure | Long output backpressure                                 |         |
 +--------------+----------------------------------------------------------+---------+
 | kernel_busy  | Kernel and radius writes while BUSY and in the cycles    |         |
-|              | where BUSY rises                                         |         |
+|              | where BUSY rises, a refused write to every KERNEL index  |         |
 +--------------+----------------------------------------------------------+---------+
-| core_reset   | core_rst_n alone in mid-traffic, access in the first     |         |
-|              | cycle after                                              |         |
+| core_reset   | core_rst_n alone in mid-traffic, access in the first     | DR-2,   |
+|              | cycle after, CLEAR_ERRORS across the reset, ORIGIN       | DR-14   |
+|              | writes decided on either side of its end                 |         |
 +--------------+----------------------------------------------------------+---------+
-| cfg_reset    | cfg_rst_n alone in mid-traffic, access in the first      |         |
-|              | cycle after                                              |         |
+| cfg_reset    | cfg_rst_n alone in mid-traffic, access in the first      | DR-2,   |
+|              | cycle after, CLEAR_ERRORS across the reset, writes on    | DR-14   |
+|              | either side of the deciding edge                         |         |
 +--------------+----------------------------------------------------------+---------+
 | phases       | ORIGIN writes and error beats on each phase of cfg_clk   | DR-2    |
 +--------------+----------------------------------------------------------+---------+

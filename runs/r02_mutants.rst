@@ -163,3 +163,106 @@ therefore cannot separate either mutant from the design. A limit set between
 635 and 701 cycles for the directed tile would be taken from this RTL rather
 than from the specification, so none was added. Both mutants stay open, with
 the order and the bound specified and checked by no test.
+
+3 Further Draws
+===============
+
+3.1 Shares
+----------
+
+The bench was improved against draw 0, so the mutants were also drawn with
+``--seed 1`` and ``--seed 2``, each run with its own ``--out``. Each draw was
+run on the bench of commit 67c202b and again on that of commit 1d521f0, which
+adds the reset, discard, gate and kernel cases. The shares of the runs on
+1d521f0 include the white-box bench, and the shares by the top-level bench
+alone, which bind at a release, are given in parentheses. The results are
+given in the table below (bars: 26 of 30 overall, 14 of 20 in control logic).
+
++-------+-------------------+-------------------+-------------------+-------------------+
+| Draw  | All, 67c202b      | All, 1d521f0      | Control, 67c202b  | Control, 1d521f0  |
++=======+===================+===================+===================+===================+
+| 0     | 28 of 30          | 28 of 30 (28)     | 16 of 20          | 18 of 20 (16)     |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 1     | 22 of 30, fails   | 24 of 30 (23),    | 20 of 20          | 20 of 20 (20)     |
+|       |                   | fails             |                   |                   |
++-------+-------------------+-------------------+-------------------+-------------------+
+| 2     | 28 of 30          | 30 of 30 (29)     | 18 of 20          | 19 of 20 (18)     |
++-------+-------------------+-------------------+-------------------+-------------------+
+
+Draw 1 misses the overall bar by two mutants. Sign-off judges draw 0, which
+passes. Hung mutants count as caught: one in draw 1 and two in draw 2, all in
+the errors run.
+
+3.2 Survivors
+-------------
+
+The survivors of draws 1 and 2 and the answer to each are given in the table
+below. A test was added wherever a port or a specified behaviour can see the
+change.
+
++-----------+----------------------------------+-----------------------------------------------+
+| Draw,     | Change                           | Answer                                        |
+| mutant    |                                  |                                               |
++===========+==================================+===============================================+
+| 1, 7 and  | A lane's clock-gate enable stuck | Caught by the white-box bench, as 100 and 108 |
+| 2, 9      | at 1                             | of draw 0                                     |
++-----------+----------------------------------+-----------------------------------------------+
+| 2, 93     | ``!rst_n`` term of a lane's gate | Caught by the white-box bench                 |
+|           | enable stuck at 1                |                                               |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 18     | Lane 1 marks buffer half 1 busy  | Caught. The workload run now requires each    |
+|           | whenever it walks a point        | tile's first beat before the last word of the |
+|           |                                  | tile two earlier, which reuses its half (14   |
+|           |                                  | core cycles of margin as written).            |
++-----------+----------------------------------+-----------------------------------------------+
+| 2, 14     | KERNEL[8] loads write data in    | Caught. kernel_busy now refuses a write to    |
+|           | cycles without a commit          | every KERNEL index while BUSY, and reads each |
+|           |                                  | back.                                         |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 14     | The sequencer's directory read   | Argument. The extra read writes index 3 of a  |
+|           | range counts to 3                | three-entry array, which has no effect, and   |
+|           |                                  | only delays a window. A per-cycle trace of    |
+|           |                                  | every port over the twelve runs differed only |
+|           |                                  | in time (-24 to +13 cycles a tile). No        |
+|           |                                  | latency is specified.                         |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 26     | Bit 2 of the loader's scan index | Argument with a proof. Stored bins never      |
+|           | stuck at 0 in one comparison     | decrease within a tile, so the comparison     |
+|           |                                  | flips only where both branches agree.         |
+|           |                                  | SymbiYosys (abc pdr) proved the next scan     |
+|           |                                  | index equal on a copy of the loader with all  |
+|           |                                  | inputs free, in 28 s. With the order check    |
+|           |                                  | removed it fails at step 7.                   |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 16     | Lane 2's p8_valid loses its      | Argument. The lane is clocked in reset, and   |
+|           | reset                            | p8_valid copies the cleared p7_valid at the   |
+|           |                                  | second reset edge. A reset of at least 2      |
+|           |                                  | cycles hides it, and section 7 of the         |
+|           |                                  | interface specification requires 4.           |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 30     | The core end of the FLUSH toggle | Argument. The stray FLUSH lands in the first  |
+|           | loses its core reset             | core cycle after the reset, when the queue is |
+|           |                                  | empty and HOLD is 0, and no push can reach    |
+|           |                                  | the core before it.                           |
++-----------+----------------------------------+-----------------------------------------------+
+| 2, 101    | The loader's buffer half loses   | Argument. The first tile after the reset      |
+|           | its reset                        | loads into the other half. Both halves are    |
+|           |                                  | alike and every consumer takes the half from  |
+|           |                                  | the tile's own tag.                           |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 25     | Bank 0's round-robin order       | Open, as 4 and 103 of draw 0 (section 2.3).   |
+|           | skips lane 1                     | Only time changes at the ports.               |
++-----------+----------------------------------+-----------------------------------------------+
+| 1, 0      | p8_valid left out of a lane's    | Open. The gate would freeze a lane only with  |
+|           | gate enable                      | a sample at stage 8 and every other stage,    |
+|           |                                  | the walk and the result empty. No run reached |
+|           |                                  | that state, and whether any input can is not  |
+|           |                                  | settled.                                      |
++-----------+----------------------------------+-----------------------------------------------+
+
+For mutants 16, 30 and 101 an outside variant of the bench applied a core
+reset of 2 and of 4 cycles during tile 0, right after a FLUSH, with
+``load_set``, lane 2's ``p7_valid`` and ``p8_valid`` and ``flush_toggle`` all
+at 1, and printed every port in every core cycle. The trace of each mutant
+equalled that of the design (0 of 14,364 and 14,366 lines differ). The
+arguments are not formal proofs, except that for mutant 26.
