@@ -69,3 +69,17 @@ Not done: a check ahead of the route that finds every wire ending on a pin
 away from its access points. It would need each net's wire decoded, and the
 access points of every pin, which the Tcl interface of this OpenROAD does not
 list (only the preferred one).
+
+3 Sign-off
+==========
+
+The run went on to ``signoff run signoff/kgrid.toml --record`` on its database,
+with the locked die area goal in place and the testbench of commit 67c202b::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS kgrid: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The goal reads ``die_area_um2 | 24745 (at most 24745)``, with a die of
+192.132 x 128.790 um (24,744.7 um2). Every figure of sign-off equalled that of
+run 07, among them setup +12.6 ps (func SS), hold +8.3 ps (FF), IR drop 1.55%
+(VDD) and 66,900 placed cells.
