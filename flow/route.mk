@@ -131,94 +131,256 @@ gds-bad: $(PNR)/final.odb
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEWS     := $(BUILD)/views
-VIEWS_BAD := $(BUILD)/views-bad
+# The hand-off folder holds only what goes to integration. Logs, the model
+# constraints and the flat timing that the checks compare with stay in the
+# work folder, and a check's own log and files go to VIEW_LOG.
+VIEWS     := $(BUILD)/handoff
+VIEW_WORK := $(BUILD)/views
+VIEW_LOG  := $(VIEW_WORK)
+VIEWS_BAD := $(BUILD)/handoff-bad
+VIEW_BAD  := $(BUILD)/views-bad
 
-.PHONY: views views-gds views-lef views-netlist views-timing views-sdc views-check views-check-bad
+VIEW_MODES   := func shift
+VIEW_CORNERS := SS TT FF
 
-views: views-check
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
 
-VIEW_ENV = $(PNR_ENV) VIEWS='$(VIEWS)' FINAL_DB='$(PNR)/final.odb'
+.PHONY: views views-gds views-lef views-netlist views-model-sdc views-timing views-sdc \
+	views-reports views-flat views-manifest views-check views-check-bad
+
+views: views-manifest
+
+VIEW_ENV = $(PNR_ENV) VIEWS='$(VIEWS)' VIEW_WORK='$(VIEW_WORK)' VIEW_LOG='$(VIEW_LOG)' \
+	FINAL_DB='$(PNR)/final.odb'
 
 views-gds: $(PNR)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $(PNR)/final.gds $(VIEWS)/$(DESIGN).gds
 
 views-lef views-netlist: $(PNR)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW=$(subst views-,,$@) $(OPENROAD) -log $(VIEWS)/$(subst views-,,$@).log flow/views.tcl
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	$(VIEW_ENV) VIEW=$(subst views-,,$@) $(OPENROAD) -log $(VIEW_WORK)/$(subst views-,,$@).log flow/views.tcl
 
-# Liberty and SPEF are written in a session for each corner. With several
-# corners loaded, the fast view takes the slow clock-to-output and hides hold.
-views-timing: $(PNR)/final.odb flow/views.tcl
+views-model-sdc: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_FILE)
+	@mkdir -p $(VIEW_WORK)
+	for mode in $(VIEW_MODES); do \
+	    $(VIEW_ENV) VIEW=model-sdc VIEW_MODE=$$mode \
+	        $(OPENROAD) -log $(VIEW_WORK)/model_sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+# Liberty and SPEF are written in a session for each corner and mode. With
+# several corners loaded, the fast view takes the slow clock-to-output and
+# hides hold. The functional session of a corner extracts its SPEF, which
+# the shift session then reads.
+views-timing: $(PNR)/final.odb flow/views.tcl views-model-sdc
 	@mkdir -p $(VIEWS)
-	for corner in SS TT FF; do \
+	for corner in $(VIEW_CORNERS); do \
 	    case $$corner in \
 	        SS) libs='$(strip $(call corner_libs,SS))';; \
 	        TT) libs='$(strip $(call corner_libs,TT))';; \
 	        FF) libs='$(strip $(call corner_libs,FF))';; \
 	    esac; \
-	    $(VIEW_ENV) VIEW=timing VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
-	        $(OPENROAD) -log $(VIEWS)/timing_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	    for mode in $(VIEW_MODES); do \
+	        $(VIEW_ENV) VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	            $(OPENROAD) -log $(VIEW_WORK)/timing_$${mode}_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	    done; \
 	done
 
 views-sdc: views-timing
-	for mode in func shift; do \
+	for mode in $(VIEW_MODES); do \
 	    $(VIEW_ENV) VIEW=sdc VIEW_MODE=$$mode VIEW_LIBS='$(strip $(call corner_libs,SS))' \
-	        $(OPENROAD) -log $(VIEWS)/sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	        $(OPENROAD) -log $(VIEW_WORK)/sdc_$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-# Each check runs in a session of its own and keeps its log in the folder
-# that it checks. A failed check prints its findings and stops the target.
-VIEW_CHECK_ENV = $(VIEW_ENV) VIEW_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' \
+# The cell list's report of removed cells goes as the cell list wrote it.
+# The audit covers the synthesized netlist, every stage database, the final
+# DEF and the hand-off netlist, and its report is kept even when it fails.
+views-reports: views-netlist
+	test -f $(CELLS_DIR)/removed.rpt || { echo "views: $(CELLS_DIR)/removed.rpt is missing"; exit 1; }
+	cp $(CELLS_DIR)/removed.rpt $(VIEWS)/$(DESIGN)_removed_cells.rpt
+	$(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE) $(AUDIT_FILES) $(VIEWS)/$(DESIGN).v \
+	    > $(VIEWS)/$(DESIGN)_audit.rpt; status=$$?; cat $(VIEWS)/$(DESIGN)_audit.rpt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Checks of the views
+# -----------------------------------------------------------------------------
+
+# Each check runs in a session of its own and keeps its log in VIEW_LOG. A
+# failed check prints its findings and stops the target. The checks have no
+# prerequisites, so that they can be run on any folder of views without
+# building it.
+VIEW_CHECK_ENV = $(VIEW_ENV) VIEW_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' TECH_LEF='$(TECH_LEF)' \
 	VIEW_LIBS='$(strip $(call corner_libs,SS))'
 
-view_check = $(VIEW_CHECK_ENV) VIEW=$(1) $(2) $(OPENROAD) flow/views.tcl > $(VIEWS)/$(3).log 2>&1 \
-	|| { grep -h '^views:\|^Error' $(VIEWS)/$(3).log; exit 1; }
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
-VIEW_CHECKS := view-check-liberty-SS view-check-liberty-TT view-check-liberty-FF \
-	view-check-corners view-check-netlist view-check-abstract
+log_failure = { grep -h '^views:\|^Error' $(VIEW_LOG)/$(1).log; exit 1; }
 
-.PHONY: $(VIEW_CHECKS)
+view_check = $(VIEW_CHECK_ENV) VIEW=$(1) $(2) $(OPENROAD) flow/views.tcl > $(VIEW_LOG)/$(3).log 2>&1 \
+	|| $(call log_failure,$(3))
 
-view-check-liberty-SS view-check-liberty-TT view-check-liberty-FF:
-	$(call view_check,check-liberty,VIEW_CORNER=$(subst view-check-liberty-,,$@),$(subst -,_,$(subst view-check-,check-,$@)))
+# Mode and corner of a target named ...-MODE-CORNER
+view_mode   = $(word $(words $(subst -, ,$(1))),x $(subst -, ,$(1)))
+view_corner = $(lastword $(subst -, ,$(1)))
 
-view-check-corners view-check-netlist view-check-abstract:
+liberty_env = VIEWS='$(VIEWS)' VIEW_WORK='$(VIEW_WORK)' VIEW_LOG='$(VIEW_LOG)' VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	VIEW_SDC='$(VIEW_WORK)/$(DESIGN)_model_$(1).sdc' VIEW_LIBS='$(strip $(call corner_libs,$(2)))'
+
+VIEW_LIBERTY_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),view-check-liberty-$(mode)-$(corner)))
+VIEW_TIMING_CHECKS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),view-check-timing-$(mode)-$(corner)))
+VIEW_FLATS          := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),view-flat-$(mode)-$(corner)))
+VIEW_CORNER_CHECKS  := $(foreach mode,$(VIEW_MODES),view-check-corners-$(mode))
+
+VIEW_CHECKS := $(VIEW_LIBERTY_CHECKS) $(VIEW_CORNER_CHECKS) $(VIEW_TIMING_CHECKS) \
+	view-check-netlist view-check-abstract view-check-outline
+
+.PHONY: $(VIEW_CHECKS) $(VIEW_FLATS) view-check-manifest
+
+# Each Liberty read alone by OpenSTA, its pins against the abstract's
+$(VIEW_LIBERTY_CHECKS):
+	@mkdir -p $(VIEW_LOG)
+	$(call liberty_env,$(call view_mode,$@),$(call view_corner,$@)) CHECK=load \
+	    $(STA) scripts/check_liberty.tcl > $(VIEW_LOG)/$(subst -,_,$(subst view-,,$@)).log 2>&1 \
+	    || $(call log_failure,$(subst -,_,$(subst view-,,$@)))
+
+$(VIEW_CORNER_CHECKS):
+	@mkdir -p $(VIEW_LOG)
+	$(call liberty_env,$(subst view-check-corners-,,$@),SS) CHECK=corners \
+	    $(STA) scripts/check_liberty.tcl > $(VIEW_LOG)/$(subst -,_,$(subst view-,,$@)).log 2>&1 \
+	    || $(call log_failure,$(subst -,_,$(subst view-,,$@)))
+
+# Flat timing of the hand-off netlist with its SPEF, under the constraints
+# that the model was written from. It is the reference of the timing checks
+# and is kept in the work folder.
+$(VIEW_FLATS):
+	$(call liberty_env,$(call view_mode,$@),$(call view_corner,$@)) CHECK=flat VIEW_LOG='$(VIEW_WORK)' \
+	    $(STA) scripts/check_liberty.tcl > $(VIEW_WORK)/$(subst -,_,$(subst view-,,$@)).log 2>&1 \
+	    || { grep -h '^views:\|^Error' $(VIEW_WORK)/$(subst -,_,$(subst view-,,$@)).log; exit 1; }
+
+# The model in a top of its own, against the flat timing of its corner and
+# mode, port by port
+$(VIEW_TIMING_CHECKS):
+	@mkdir -p $(VIEW_LOG)
+	$(call liberty_env,$(call view_mode,$@),$(call view_corner,$@)) CHECK=model \
+	    $(STA) scripts/check_liberty.tcl > $(VIEW_LOG)/$(subst -,_,$(subst view-,,$@)).log 2>&1 \
+	    || $(call log_failure,$(subst -,_,$(subst view-,,$@)))
+
+view-check-netlist view-check-abstract:
+	@mkdir -p $(VIEW_LOG)
 	$(call view_check,$(subst view-,,$@),,$(subst -,_,$(subst view-,,$@)))
 
-# The checks have no prerequisites, so that they can be run on any folder
-# of views without building it.
-views-check: views-gds views-lef views-netlist views-timing views-sdc
-	$(MAKE) --no-print-directory $(VIEW_CHECKS)
-	@grep -h '^views:' $(VIEWS)/check_*.log
-	@ls -l $(VIEWS)/$(DESIGN).* $(VIEWS)/$(DESIGN)_*.lib $(VIEWS)/$(DESIGN)_*.spef \
-	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# The abstract in a test outline of its own, against the routed database
+view-check-outline:
+	@mkdir -p $(VIEW_LOG)
+	{ $(VIEW_CHECK_ENV) ABSTRACT_STEP=outline $(OPENROAD) scripts/check_abstract.tcl \
+	  && $(VIEW_CHECK_ENV) ABSTRACT_STEP=block $(OPENROAD) scripts/check_abstract.tcl \
+	  && $(KLAYOUT) -b -zz -r scripts/check_abstract.py \
+	      -rd block_file=$(VIEW_LOG)/abstract_block.txt -rd outline_file=$(VIEW_LOG)/abstract_outline.txt \
+	      -rd block_def=$(VIEW_LOG)/abstract_block.def -rd tech_lef=$(TECH_LEF) \
+	      -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)"; } > $(VIEW_LOG)/check_outline.log 2>&1 \
+	    || $(call log_failure,check_outline)
 
-# The bad case copies the views with a filler in the netlist, a pin and an
-# M4 obstruction dropped from the abstract, the slow model under the fast
-# name and one net's capacitance changed. Each check must refuse its copy.
-views-check-bad: views-check
-	rm -rf $(VIEWS_BAD)
-	mkdir -p $(VIEWS_BAD)
+view-check-manifest:
+	@mkdir -p $(VIEW_LOG)
+	$(PYTHON) scripts/handoff_manifest.py check --folder $(VIEWS) > $(VIEW_LOG)/check_manifest.log 2>&1 \
+	    || $(call log_failure,check_manifest)
+
+views-flat: views-netlist views-timing
+	$(MAKE) --no-print-directory $(VIEW_FLATS)
+
+views-check: views-gds views-lef views-netlist views-timing views-sdc views-reports views-flat
+	$(MAKE) --no-print-directory $(VIEW_CHECKS)
+	grep -h '^views:' $(addprefix $(VIEW_LOG)/,$(addsuffix .log,$(subst -,_,$(subst view-,,$(VIEW_CHECKS))))) \
+	    > $(VIEWS)/$(DESIGN)_view_checks.rpt
+	cat $(VIEWS)/$(DESIGN)_view_checks.rpt
+
+# -----------------------------------------------------------------------------
+# Manifest
+# -----------------------------------------------------------------------------
+
+# Each hand-off file with the target and script that made it
+HANDOFF_FILES := \
+	$(DESIGN).gds:views-gds:flow/gds.py \
+	$(DESIGN).lef:views-lef:flow/views.tcl \
+	$(DESIGN).v:views-netlist:flow/views.tcl \
+	$(foreach file,$(VIEW_LIBS) $(VIEW_SPEF),$(file):views-timing:flow/views.tcl) \
+	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc:views-sdc:flow/views.tcl) \
+	$(DESIGN)_removed_cells.rpt:cells:scripts/cell_list.py \
+	$(DESIGN)_audit.rpt:views-reports:scripts/audit_cells.py \
+	$(DESIGN)_view_checks.rpt:views-check:flow/route.mk
+
+HANDOFF_COMMIT = $(or $(shell git rev-parse --short HEAD 2> /dev/null),unknown)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null), with local changes)
+
+views-manifest: views-check
+	$(PYTHON) scripts/handoff_manifest.py write --folder $(VIEWS) --commit '$(HANDOFF_COMMIT)' \
+	    --database $(PNR)/final.odb $(addprefix --entry ,$(HANDOFF_FILES))
+	$(MAKE) --no-print-directory view-check-manifest
+	@grep -h '^views:' $(VIEW_LOG)/check_manifest.log
+	@ls -l $(VIEWS)
+
+# -----------------------------------------------------------------------------
+# Checks refusing damaged views
+# -----------------------------------------------------------------------------
+
+# The bad copy holds a filler in the netlist; an abstract without one pin,
+# with another pin moved and without its M4 obstruction; the slow models
+# under the fast names; a shift model whose hold checks of one input are
+# 10 ps short; one net's capacitance changed; and the good folder's manifest
+# beside files that differ from it or are missing, and one that it does not
+# list. Each check must refuse its copy. The timing checks compare with the
+# good flat timing.
+views-check-bad: views-manifest
+	rm -rf $(VIEWS_BAD) $(VIEW_BAD)
+	mkdir -p $(VIEWS_BAD) $(VIEW_BAD)
 	sed '/^endmodule/i FILLER_ASAP7_75t_R filler_bad ();' $(VIEWS)/$(DESIGN).v > $(VIEWS_BAD)/$(DESIGN).v
 	sed -e '/^  PIN s_axis_tlast$$/,/^  END s_axis_tlast$$/d' \
+	    -e '/^  PIN m_axis_tvalid$$/,/^  END m_axis_tvalid$$/s/RECT .*/RECT  0 0 0.024 0.084 ;/' \
 	    -e '/^  OBS$$/,/^  END$$/{/LAYER M4 ;/{N;d}}' $(VIEWS)/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
-	cp $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS_BAD)/
-	sed 's/^library (kgrid_SS)/library (kgrid_FF)/' $(VIEWS)/$(DESIGN)_SS.lib > $(VIEWS_BAD)/$(DESIGN)_FF.lib
+	for mode in $(VIEW_MODES); do \
+	    cp $(VIEWS)/$(DESIGN)_$${mode}_SS.lib $(VIEWS)/$(DESIGN)_$${mode}_TT.lib $(VIEWS_BAD)/ || exit 1; \
+	    sed "s/^library ($(DESIGN)_$${mode}_SS)/library ($(DESIGN)_$${mode}_FF)/" \
+	        $(VIEWS)/$(DESIGN)_$${mode}_SS.lib > $(VIEWS_BAD)/$(DESIGN)_$${mode}_FF.lib || exit 1; \
+	done
+	awk '/^ *pin\(/ {pin = ($$0 ~ /pin\("m_axis_tready"\)/)} \
+	     pin && /timing_type : hold_rising;/ {hold = 1} \
+	     hold && match($$0, /values\("-?[0-9.]+"\)/) {$$0 = sprintf("          values(\"%.5f\");", substr($$0, RSTART + 8, RLENGTH - 10) - 10); changed++} \
+	     hold && /^      }$$/ {hold = 0} \
+	     {print} END {exit changed < 2}' $(VIEWS)/$(DESIGN)_shift_TT.lib > $(VIEWS_BAD)/$(DESIGN)_shift_TT.lib
 	sed '0,/^\*D_NET /s/^\*D_NET \([^ ]*\) .*/*D_NET \1 999.0/' $(VIEWS)/$(DESIGN)_SS.spef > $(VIEWS_BAD)/$(DESIGN)_SS.spef
 	ln -s $(abspath $(VIEWS))/$(DESIGN)_TT.spef $(abspath $(VIEWS))/$(DESIGN)_FF.spef $(VIEWS_BAD)/
-	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-liberty-TT > /dev/null 2>&1
-	grep -q 'kgrid_TT.lib pin s_axis_tlast is not in the abstract' $(VIEWS_BAD)/check_liberty_TT.log
-	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-corners > /dev/null 2>&1
-	grep -q 'm_axis_tvalid clock-to-output SS .* is out of order' $(VIEWS_BAD)/check_corners.log
-	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-netlist > /dev/null 2>&1
-	grep -q 'kgrid.v has 1 physical-only instances' $(VIEWS_BAD)/check_netlist.log
-	grep -q 'kgrid.v has 333 ports, the abstract 332 signal pins' $(VIEWS_BAD)/check_netlist.log
-	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) view-check-abstract > /dev/null 2>&1
-	grep -q 'kgrid.lef has no pin s_axis_tlast' $(VIEWS_BAD)/check_abstract.log
-	grep -q 'kgrid.lef leaves .* open on M4' $(VIEWS_BAD)/check_abstract.log
-	grep -q 'kgrid_SS.spef differs from the final SPEF at line' $(VIEWS_BAD)/check_abstract.log
+	cp $(VIEWS)/kgrid_manifest.txt $(VIEWS_BAD)/
+	echo "not a view" > $(VIEWS_BAD)/notes.txt
+
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-liberty-func-TT > /dev/null 2>&1
+	grep -q 'kgrid_func_TT.lib pin s_axis_tlast is not in the abstract' $(VIEW_BAD)/check_liberty_func_TT.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-liberty-shift-SS > /dev/null 2>&1
+	grep -q 'kgrid_shift_SS.lib pin s_axis_tlast is not in the abstract' $(VIEW_BAD)/check_liberty_shift_SS.log
+	for mode in $(VIEW_MODES); do \
+	    ! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-corners-$$mode > /dev/null 2>&1 || exit 1; \
+	    grep -q "$$mode .* clock-to-output SS .* is out of order" $(VIEW_BAD)/check_corners_$$mode.log || exit 1; \
+	done
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-timing-func-FF > /dev/null 2>&1
+	grep -q 'kgrid_func_FF.lib .* beyond 5 ps' $(VIEW_BAD)/check_timing_func_FF.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-timing-shift-TT > /dev/null 2>&1
+	grep -q 'kgrid_shift_TT.lib m_axis_tready input hold .* beyond 5 ps' $(VIEW_BAD)/check_timing_shift_TT.log
+	test $$(grep -c 'FAIL' $(VIEW_BAD)/check_timing_shift_TT.log) -eq 1
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-netlist > /dev/null 2>&1
+	grep -q 'kgrid.v has 1 physical-only instances' $(VIEW_BAD)/check_netlist.log
+	grep -q 'kgrid.v has 333 ports, the abstract 332 signal pins' $(VIEW_BAD)/check_netlist.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-abstract > /dev/null 2>&1
+	grep -q 'kgrid.lef has no pin s_axis_tlast' $(VIEW_BAD)/check_abstract.log
+	grep -q 'kgrid.lef leaves .* open on M4' $(VIEW_BAD)/check_abstract.log
+	grep -q 'kgrid_SS.spef differs from the final SPEF at line' $(VIEW_BAD)/check_abstract.log
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-outline > /dev/null 2>&1
+	grep -q 'kgrid.lef has no pin s_axis_tlast' $(VIEW_BAD)/check_outline.log
+	grep -q 'kgrid.lef pin m_axis_tvalid lacks' $(VIEW_BAD)/check_outline.log
+	grep -q "kgrid.lef leaves .* of the block's M4 open" $(VIEW_BAD)/check_outline.log
+	test $$(grep -c 'FAIL' $(VIEW_BAD)/check_outline.log) -eq 4
+	! $(MAKE) --no-print-directory VIEWS=$(VIEWS_BAD) VIEW_LOG=$(VIEW_BAD) view-check-manifest > /dev/null 2>&1
+	grep -q 'kgrid.gds is listed but missing' $(VIEW_BAD)/check_manifest.log
+	grep -q 'kgrid_shift_TT.lib does not match its checksum' $(VIEW_BAD)/check_manifest.log
+	grep -q 'notes.txt is in the folder but not listed' $(VIEW_BAD)/check_manifest.log
 	@echo "views-check-bad: every check refused its copy"
 
 # -----------------------------------------------------------------------------

@@ -39,111 +39,42 @@ proc abstract_pins {file} {
   return $pins
 }
 
-# Clock-to-output of every output at the smallest load, the larger of rise
-# and fall
-proc clock_to_output {file} {
-  set delays {}
-  set pin ""
-  set clocked 0
-  set table ""
-  foreach line [split [read_text $file] "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set clocked 0
-    } elseif {[regexp {timing_type : rising_edge;} $line]} {
-      set clocked 1
-    } elseif {[regexp {timing_type : } $line]} {
-      set clocked 0
-    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind]} {
-      set table $kind
-    } elseif {$clocked && $table in {cell_rise cell_fall}
-              && [regexp {^\s*values\("([-0-9.e]+)[,"]} $line -> delay]} {
-      if {![dict exists $delays $pin] || $delay > [dict get $delays $pin]} {
-        dict set delays $pin $delay
+# -----------------------------------------------------------------------------
+# Model constraints
+# -----------------------------------------------------------------------------
+
+# The model is written from the mode's constraints without their driving
+# cells, since a driving cell on the clock port is counted into every arc and
+# shows the block's hold about 25 ps better than it is. The checks of the
+# model read the same file.
+if {$view eq "model-sdc"} {
+  set mode $::env(VIEW_MODE)
+  set files [dict get {func {constraints/func.sdc constraints/kgrid.sdc} shift {constraints/shift.sdc}} $mode]
+  set sdc_text ""
+  set dropped 0
+  foreach file $files {
+    set text [string map {"\\\n" " "} [read_text $file]]
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr dropped
+        continue
       }
+      if {[regexp {^\s*source\s+\[file join} $line]} continue
+      append sdc_text $line "\n"
     }
   }
-  return $delays
+  if {$dropped == 0} {
+    error "views: no set_driving_cell found in $files"
+  }
+  set handle [open $::env(VIEW_WORK)/kgrid_model_$mode.sdc w]
+  puts -nonewline $handle $sdc_text
+  close $handle
+  exit
 }
 
 # -----------------------------------------------------------------------------
 # Checks without the database
 # -----------------------------------------------------------------------------
-
-# Each Liberty is read back alone, as an integrator would read it.
-if {$view eq "check-liberty"} {
-  set corner $::env(VIEW_CORNER)
-  read_liberty $views/kgrid_$corner.lib
-
-  set abstract [abstract_pins $views/kgrid.lef]
-  set cell [lindex [get_lib_cells -quiet kgrid_$corner/kgrid] 0]
-  if {$cell eq ""} {
-    error "views: kgrid_$corner.lib has no cell kgrid"
-  }
-
-  # Supply pins are found only by the port iterator.
-  set signals {}
-  foreach pin [get_lib_pins -quiet kgrid_$corner/kgrid/*] {
-    if {![$pin is_bus]} {
-      lappend signals [get_name $pin]
-    }
-  }
-  set supplies {}
-  set ports [$cell liberty_port_iterator]
-  while {[$ports has_next]} {
-    set port [$ports next]
-    if {[$port is_pwr_gnd]} {
-      lappend supplies [$port bus_name]
-    }
-  }
-  $ports finish
-  dict for {name supply} $abstract {
-    if {$supply && $name ni $supplies} {
-      fail "kgrid_$corner.lib has no supply pin $name"
-    }
-    if {!$supply && $name ni $signals} {
-      fail "kgrid_$corner.lib has no pin $name"
-    }
-  }
-  foreach name [concat $signals $supplies] {
-    if {![dict exists $abstract $name]} {
-      fail "kgrid_$corner.lib pin $name is not in the abstract"
-    }
-  }
-  puts "views: kgrid_$corner.lib has [llength $signals] signal and [llength $supplies] supply pins"
-  finish_check "kgrid_$corner.lib"
-  exit
-}
-
-# The fast view must be faster than the typical and the typical faster than
-# the slow at every clocked output.
-if {$view eq "check-corners"} {
-  foreach corner {SS TT FF} {
-    set delay($corner) [clock_to_output $views/kgrid_$corner.lib]
-  }
-  if {[dict size $delay(SS)] == 0} {
-    fail "kgrid_SS.lib has no clocked output"
-  }
-  dict for {pin slow} $delay(SS) {
-    if {![dict exists $delay(TT) $pin] || ![dict exists $delay(FF) $pin]} {
-      fail "$pin has no clock-to-output at every corner"
-      continue
-    }
-    set typical [dict get $delay(TT) $pin]
-    set fast [dict get $delay(FF) $pin]
-    if {!($fast < $typical && $typical < $slow)} {
-      fail "$pin clock-to-output SS $slow, TT $typical, FF $fast ps is out of order"
-    }
-  }
-  foreach pin {m_axis_tvalid s_axis_tready s_axil_rvalid} {
-    if {[dict exists $delay(FF) $pin]} {
-      puts [format "views: %-14s clock-to-output SS %6.1f  TT %6.1f  FF %6.1f ps" $pin \
-        [dict get $delay(SS) $pin] [dict get $delay(TT) $pin] [dict get $delay(FF) $pin]]
-    }
-  }
-  puts "views: [dict size $delay(SS)] clocked outputs compared"
-  finish_check "corner order"
-  exit
-}
 
 # The netlist is linked against the kit alone, so a physical-only cell left
 # in it shows as an instance without function.
@@ -327,51 +258,43 @@ if {$view eq "sdc"} {
 }
 
 # -----------------------------------------------------------------------------
-# Timing model and parasitics of one corner
+# Timing model and parasitics of one corner and mode
 # -----------------------------------------------------------------------------
 
-# The model is written from the functional constraints without their driving
-# cells, since a driving cell on the clock port is counted into every arc and
-# shows the block's hold about 25 ps better than it is.
 set corner $::env(VIEW_CORNER)
-set sdc_text ""
-foreach file {constraints/func.sdc constraints/kgrid.sdc} {
-  set text [string map {"\\\n" " "} [read_text $file]]
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_driving_cell\M} $line] || [regexp {^\s*source\s+\[file join} $line]} continue
-    append sdc_text $line "\n"
-  }
-}
-set view_sdc $views/kgrid_view_$corner.sdc
-set handle [open $view_sdc w]
-puts -nonewline $handle $sdc_text
-close $handle
-read_sdc $view_sdc
+set mode $::env(VIEW_MODE)
+read_sdc $::env(VIEW_WORK)/kgrid_model_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The extraction takes each via's resistance from the database, where the
-# finish stage stored the platform's values. A database without them would
-# give every via zero resistance without a warning.
-set signal_layers 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getName] eq "M1"} {
-    set signal_layers 1
-  }
-  if {[$layer getName] eq $::env(SIGNAL_TOP_LAYER)} {
-    break
-  }
-  if {$signal_layers && [$layer getType] eq "CUT" && [$layer getResistance] <= 0} {
-    error "views: via layer [$layer getName] has no resistance in $::env(FINAL_DB)"
-  }
-}
+# The functional session extracts the corner's parasitics and the shift
+# session of the same corner reads them back.
+if {$mode eq "func"} {
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/kgrid_$corner.spef
+  # The extraction takes each via's resistance from the database, where the
+  # finish stage stored the platform's values. A database without them would
+  # give every via zero resistance without a warning.
+  set signal_layers 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getName] eq "M1"} {
+      set signal_layers 1
+    }
+    if {[$layer getName] eq $::env(SIGNAL_TOP_LAYER)} {
+      break
+    }
+    if {$signal_layers && [$layer getType] eq "CUT" && [$layer getResistance] <= 0} {
+      error "views: via layer [$layer getName] has no resistance in $::env(FINAL_DB)"
+    }
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/kgrid_$corner.spef
+}
 read_spef $views/kgrid_$corner.spef
 
-set lib_file $views/kgrid_$corner.lib
-write_timing_model -library_name kgrid_$corner -cell_name kgrid $lib_file
+set library kgrid_${mode}_$corner
+set lib_file $views/$library.lib
+write_timing_model -library_name $library -cell_name kgrid $lib_file
 
 # The model lists the supplies as plain inputs, which a top would then see
 # as unconnected. They are rewritten as power and ground pins.

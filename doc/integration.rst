@@ -1,0 +1,601 @@
+=======================
+kgrid Integration Notes
+=======================
+
+1 Design
+========
+
+The kgrid block is one of the eight gridding engines of the MRI reconstruction
+accelerator. It takes tiles of k-space samples on a 128-bit AXI4-Stream at its
+west edge, returns a 12 x 12 patch of grid points for each tile on a 64-bit
+AXI4-Stream at its east edge, and is configured over AXI4-Lite at its south
+edge. The function, ports and registers are specified in the kgrid Interface
+Specification and the architecture in the kgrid Block Specification.
+
+The block is delivered hard and flat, as one level named ``kgrid`` on ASAP7
+under the yield-approved cell list. It was signed off in run 07 (flow commit
+8617205, RTL frozen at b744e0e), and each figure in these notes names the run
+that produced it. Figures from runs stand in the tables of sections 2.3, 5.3,
+6.2, 7.4 and 8. The block as seen from the chip is summarized in the table
+below.
+
++----------------+----------------------------------------------------------------+
+| Item           | Value                                                          |
++================+================================================================+
+| Top cell       | ``kgrid``                                                      |
++----------------+----------------------------------------------------------------+
+| Die            | 192.132 x 128.790 um, with a core of 189.972 x 126.630 um and  |
+|                | a 1.08 um margin. The outline was frozen with the RTL and does |
+|                | not change.                                                    |
++----------------+----------------------------------------------------------------+
+| Signal pins    | 333, on M4 at the west and east edges and on M5 at the south   |
+|                | edge                                                           |
++----------------+----------------------------------------------------------------+
+| Supply pins    | VDD and VSS, as straps on M9 across the core                   |
++----------------+----------------------------------------------------------------+
+| Layers         | Signals on M1 to M7. M8 and M9 carry power only.               |
++----------------+----------------------------------------------------------------+
+| Clocks         | ``core_clk`` at 943 ps, ``cfg_clk`` at 1,886 ps (core_clk      |
+|                | divided by two)                                                |
++----------------+----------------------------------------------------------------+
+| Resets         | ``core_rst_n`` and ``cfg_rst_n``, synchronous and active low   |
++----------------+----------------------------------------------------------------+
+| Modes          | func, and shift (scan shift at 100 MHz)                        |
++----------------+----------------------------------------------------------------+
+| Macros         | 8 x fakeram_256x64 (sample buffer), 2 x fakeram7_64x28 (bin    |
+|                | directory)                                                     |
++----------------+----------------------------------------------------------------+
+
+2 Clocks
+========
+
+2.1 Generation
+--------------
+
+The block contains no clock divider, clock multiplexer or synchronizer. Both
+clocks come from the chip clock generator to the south edge, with the
+properties given in the table below. In the func mode ``cfg_clk`` is
+``core_clk`` divided by two, and each of its rising edges must coincide at the
+pins with a rising edge of ``core_clk``. In the shift mode both pins take the
+same 100 MHz clock, because flops of both domains share the scan chains
+(section 6).
+
++------------------------------+------------------------+----------------------------+
+| Property                     | core_clk               | cfg_clk                    |
++==============================+========================+============================+
+| Period, func                 | 943 ps (1.06 GHz)      | 1,886 ps, core_clk divided |
+|                              |                        | by two                     |
++------------------------------+------------------------+----------------------------+
+| Period, shift                | 10 ns                  | 10 ns                      |
++------------------------------+------------------------+----------------------------+
+| Waveform                     | Rising at 0, 50% duty  | Rising at 0 with a         |
+|                              | cycle                  | core_clk rising edge, 50%  |
+|                              |                        | duty cycle                 |
++------------------------------+------------------------+----------------------------+
+| Source latency               | 0                      | 0                          |
++------------------------------+------------------------+----------------------------+
+| Uncertainty, setup and hold  | 28 ps and 8 ps         | 28 ps and 8 ps             |
++------------------------------+------------------------+----------------------------+
+| Skew between the two pins    | 0                      | 0                          |
++------------------------------+------------------------+----------------------------+
+| Driving cell at the pin      | BUFx4_ASAP7_75t_R      | BUFx4_ASAP7_75t_R          |
++------------------------------+------------------------+----------------------------+
+
+These are the values of the mode constraints. The specification's limit for the
+cfg_clk period is 1,887 ps (530 MHz). The constraints use 1,886 ps, twice the
+core period, so that both clocks are timed as one synchronous system. No clock
+transition is set, so the slew at each pin is that of the BUFx4_ASAP7_75t_R
+driving cell.
+
+The block was timed with both clock pins switching at the same instant. The
+uncertainty of 28 ps for setup and 8 ps for hold is its only allowance for
+jitter and for skew between the pins. The paths between the two domains lie
+inside the block and are not in its Liberty view, so a chip-level analysis
+cannot see them. The chip clock generator and tree must therefore keep the skew
+between the rising edges at the two pins, together with the jitter, within that
+uncertainty.
+
+2.2 Clock Trees
+---------------
+
+Each clock has a separate tree, built from LVT buffers on M4 to M7. ``cfg_clk``
+reaches about a seventh of the registers, so buffers at its root delay it until
+its mean arrival at the registers matches that of ``core_clk``. The SRAM clock
+pins hang on the core_clk register tree, each behind a separate buffer, and the
+three lanes and the loader are clocked through clock gates on core_clk. The
+Liberty view gives the insertion delay of each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, against which the
+chip tree can balance the block.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pins (kgrid Block Specification, section 7.1). A chip tree
+that balances the clock pins of the block by their insertion delay gives the
+neighbours the clock edge that the budgets assume.
+
+2.3 Measured Skew and Slew
+--------------------------
+
+The clock figures of run 07 are given in the table below, measured on the
+extracted layout of the final database.
+
++--------------------------------------+--------------------------+----------------------------+
+| Figure                               | Limit                    | Run 07                     |
++======================================+==========================+============================+
+| Difference of the mean arrivals of   | 30 ps (project target)   | 8.6 ps at SS, 5.5 ps at FF |
+| core_clk and cfg_clk at the          |                          |                            |
+| registers                            |                          |                            |
++--------------------------------------+--------------------------+----------------------------+
+| Skew at the port registers, func     | 47.2 ps                  | 24.3 ps                    |
++--------------------------------------+--------------------------+----------------------------+
+| Clock slew at TT                     | 60 ps                    | 30.5 ps                    |
++--------------------------------------+--------------------------+----------------------------+
+
+3 Resets
+========
+
+Both resets are synchronous and active low, and the block has no reset
+synchronizer. Each reset must be driven by logic on its own clock, because it
+is timed as an input of that clock with 40% of the period outside the block
+(section 4.2). Both clocks must run while a reset is low. The behaviour of each
+reset is summarized in the table below. The full rules are given in the kgrid
+Interface Specification, section 7.
+
++------------------+---------------------------------+-------------------------------+
+| Property         | core_rst_n                      | cfg_rst_n                     |
++==================+=================================+===============================+
+| Clock            | core_clk                        | cfg_clk                       |
++------------------+---------------------------------+-------------------------------+
+| Low for at least | 4 core cycles                   | 2 cfg cycles                  |
++------------------+---------------------------------+-------------------------------+
+| Resets           | Both buffer halves, the origin  | The AXI4-Lite slave and its   |
+|                  | queue, the lanes and the result | control registers             |
+|                  | buffer (tiles in flight are     |                               |
+|                  | lost), the error bits, HOLD and |                               |
+|                  | TILE_COUNT                      |                               |
++------------------+---------------------------------+-------------------------------+
+| Ports while low  | s_axis_tready and m_axis_tvalid | Every AXI4-Lite ready and     |
+|                  | are 0. The AXI4-Lite slave      | valid output is 0, and a      |
+|                  | keeps working, ORIGIN writes    | pending response is dropped.  |
+|                  | get SLVERR and                  | Both streams keep running.    |
+|                  | STATUS.CORE_RESET is 1.         |                               |
++------------------+---------------------------------+-------------------------------+
+| Kept             | RADIUS_SQ, kernel table, ORIGIN | RADIUS_SQ, kernel table,      |
+|                  |                                 | ORIGIN, tiles in flight       |
++------------------+---------------------------------+-------------------------------+
+| First transfer   | An ORIGIN write accepted at the | The slave accepts a transfer  |
+| after release    | first cfg edge gets OKAY. The   | in the first cfg cycle.       |
+|                  | first sample beat is accepted   |                               |
+|                  | once that origin has been       |                               |
+|                  | taken.                          |                               |
++------------------+---------------------------------+-------------------------------+
+
+No order between the two resets is required, since each domain can be reset
+while the other runs. At power-up both resets are held low for their minimum
+lengths with both clocks running and may then be released in either order.
+RADIUS_SQ, the kernel table and ORIGIN have no reset, so software writes
+RADIUS_SQ and the kernel table before the first tile and pushes origins once
+``core_rst_n`` is high (kgrid Interface Specification, section 6.2).
+
+A core reset alone can end the grid stream inside a tile, without TLAST. The
+next word after the reset is word 0 of the next tile, and the consumer of
+``m_axis`` must allow for the shortened tile. A four-state simulation of the
+RTL and of the synthesized netlist in run 07 found no control output unknown
+after reset.
+
+4 Ports
+=======
+
+4.1 Pin Placement
+-----------------
+
+The signal pins lie on three edges, grouped by interface as given in the table
+below. Spans are measured from the die origin at the lower left corner. Within
+its span each pin is placed next to the cells that it connects to. The order of
+the bits within a bus is therefore set by placement and not by the scripts, and
+it is read from the abstract of the release.
+
++-------------+-------------------+------+-------+--------------------------+-------+
+| Interface   | Ports             | Pins | Edge  | Span (um)                | Layer |
++=============+===================+======+=======+==========================+=======+
+| Samples in  | s_axis_*          | 147  | West  | y = 44.080 to 84.710,    | M4    |
+|             |                   |      |       | between the macro rows   |       |
++-------------+-------------------+------+-------+--------------------------+-------+
+| Grid out    | m_axis_*          | 67   | East  | y = 4.000 to 124.790     | M4    |
++-------------+-------------------+------+-------+--------------------------+-------+
+| Control     | s_axil_*          | 98   | South | x = 99.960 to 188.132,   | M5    |
+|             |                   |      |       | east of the macro rows   |       |
++-------------+-------------------+------+-------+--------------------------+-------+
+| Clocks and  | core_clk,         | 4    | South | Same span                | M5    |
+| resets      | cfg_clk,          |      |       |                          |       |
+|             | core_rst_n,       |      |       |                          |       |
+|             | cfg_rst_n         |      |       |                          |       |
++-------------+-------------------+------+-------+--------------------------+-------+
+| Scan        | scan_en,          | 17   | South | Same span                | M5    |
+|             | scan_in[7:0],     |      |       |                          |       |
+|             | scan_out[7:0]     |      |       |                          |       |
++-------------+-------------------+------+-------+--------------------------+-------+
+
+4.2 Budgets
+-----------
+
+The port budgets of the func mode are given in the table below. They are the
+specification's, with the driving cell and load that the constraints assume
+outside the block. Delays count from the mean clock arrival at the block's
+registers, and the minimum input and output delays are 0 ps at all ports.
+
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| Ports             | Clock    | Input delay     | Output delay    | Driving cell      | Load |
++===================+==========+=================+=================+===================+======+
+| s_axis_*          | core_clk | 380 ps          | 380 ps          | BUFx2_ASAP7_75t_R | 4 fF |
+|                   |          |                 | (s_axis_tready) |                   |      |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| m_axis_*          | core_clk | 470 ps          | 470 ps          | BUFx2_ASAP7_75t_R | 4 fF |
+|                   |          | (m_axis_tready) |                 |                   |      |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| s_axil_*          | cfg_clk  | 1,040 ps        | 1,040 ps        | BUFx2_ASAP7_75t_R | 8 fF |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| core_rst_n        | core_clk | 377.2 ps (40%)  |                 | BUFx2_ASAP7_75t_R |      |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| cfg_rst_n         | cfg_clk  | 754.4 ps (40%)  |                 | BUFx2_ASAP7_75t_R |      |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| scan_en, scan_in  | core_clk | 377.2 ps (40%)  |                 | BUFx2_ASAP7_75t_R |      |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| scan_out          | core_clk |                 | 377.2 ps (40%)  |                   | 4 fF |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+| core_clk, cfg_clk |          |                 |                 | BUFx4_ASAP7_75t_R |      |
++-------------------+----------+-----------------+-----------------+-------------------+------+
+
+In the shift mode every port has 4,000 ps (40% of 10 ns) outside the block,
+input and output, against the clock of its domain. The drivers are the same,
+and each output carries 4 fF. The time that each budget leaves inside the block
+is derived in the kgrid Block Specification, section 7.2.
+
+The repair stage places a BUFx2_ASAP7_75t_R at each signal port other than the
+clocks, and later repair may resize it, so the outside sees one cell at each
+pin. The AXI4-Lite ports are timed against ``cfg_clk``, and the fabric side of
+that interface must be clocked by ``cfg_clk`` or by a clock with the same
+edges.
+
+4.3 Constant and Unused Ports
+-----------------------------
+
+The ports in the table below carry no information by design, and each is listed
+with its reason in the sign-off configuration.
+
++----------------------------+------------------------+------------------------------+
+| Ports                      | Behaviour              | Reason                       |
++============================+========================+==============================+
+| s_axil_bresp[0],           | Always 0               | The slave answers OKAY (00)  |
+| s_axil_rresp[0]            |                        | or SLVERR (10) only          |
++----------------------------+------------------------+------------------------------+
+| s_axil_awaddr[1:0],        | Not read               | The registers are word       |
+| s_axil_araddr[1:0]         |                        | aligned                      |
++----------------------------+------------------------+------------------------------+
+| s_axil_wdata[31:25]        | Not read               | No register holds write data |
+|                            |                        | above bit 24                 |
++----------------------------+------------------------+------------------------------+
+| scan_out[7:0] in func      | Follows the last flop  | The port is driven by that   |
+|                            | of its chain           | flop's output net            |
++----------------------------+------------------------+------------------------------+
+
+5 Power
+=======
+
+5.1 Grid and Supply Pins
+------------------------
+
+The block has one supply domain, VDD and VSS, which feeds the standard cells
+and the SRAM macros. The grid runs from M1 and M2 rails along the cell rows
+through straps on M5, M6 and M7 to a mesh on M8 and M9, and the M9 straps are
+the supply pins. There is no core ring and no supply pin on an edge. The straps
+of the mesh are given in the table below, and their positions are those of the
+abstract.
+
++-------+------------+--------+------------+-----------------+----------------------+
+| Layer | Direction  | Width  | VDD to VSS | Pitch of a VDD  | Role                 |
+|       |            |        | spacing    | and VSS pair    |                      |
++=======+============+========+============+=================+======================+
+| M8    | Horizontal | 1.6 um | 0.8 um     | 10.8 um         | Mesh inside the      |
+|       |            |        |            |                 | block                |
++-------+------------+--------+------------+-----------------+----------------------+
+| M9    | Vertical   | 1.6 um | 0.8 um     | 10.8 um         | Mesh and supply pins |
++-------+------------+--------+------------+-----------------+----------------------+
+
+The lower straps, including the M5 and M6 grids at 2.16 um over each SRAM, are
+described in the kgrid Block Specification, section 9.4.
+
+5.2 Connection of the Chip Grid
+-------------------------------
+
+The abstract covers each layer that the block uses, M1 to M9, with an
+obstruction over the whole block apart from the pin shapes, so chip wires can
+cross the block only above M9. The chip grid connects to the M9 pins either
+with M9 straps laid on the pins, in line with them, or from the kit's Pad
+layer, the only routing layer above M9, through V9 cuts. Pad runs horizontally
+and crosses each M9 strap. All M9 straps of both nets must be connected,
+because the block's IR drop was analysed with its M9 pins as the sources.
+
+5.3 IR Drop Budget
+------------------
+
+The requirements limit the static IR drop to 2% per rail. It is judged at TT
+(0.7 V), where 2% is 14.0 mV. In the accelerator the drop of the chip grid down
+to the M9 pins adds to the drop inside the block, so the limit is shared
+between the two levels. The share that the block uses in run 07 and the share
+left for the chip grid are given in the table below, together with the power
+that the grid must deliver.
+
++------------------------+---------------+----------------------+-----------------------+
+| Figure                 | Limit         | Block, run 07        | Left for the chip     |
+|                        |               |                      | grid                  |
++========================+===============+======================+=======================+
+| Static IR drop, VDD    | 2% (14.0 mV)  | 1.55% (10.9 mV)      | 0.45% (3.1 mV)        |
++------------------------+---------------+----------------------+-----------------------+
+| Static IR drop, VSS    | 2% (14.0 mV)  | 1.21% (8.5 mV)       | 0.79% (5.5 mV)        |
++------------------------+---------------+----------------------+-----------------------+
+| Power on the workload  |               | 90.9 mW (about 130   |                       |
+| run at TT              |               | mA at 0.7 V)         |                       |
++------------------------+---------------+----------------------+-----------------------+
+
+The worst drop of the block lies at the bin directory macro
+``bin_directory.g_set[1]`` in the middle band. The SRAM power in these figures
+is that of the requirements (4 mW for each 256x64 and 1 mW for each 64x28
+macro), and the logic power comes from the activity of the workload run, so the
+figures are estimates.
+
+6 Scan
+======
+
+6.1 Chains
+----------
+
+Scan shift runs on eight chains that cover all flops of both domains. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. The flops are the kit's SDFHx scan
+flops, which have a QN output only. The chains are stitched after global
+placement, one clock domain after the other (cfg_clk flops first), in
+serpentine bands 5.4 um high, and the sequence is cut into chains whose lengths
+differ by at most one flop. Where chain 1 passes from cfg_clk to core_clk
+flops, a DLLx1_ASAP7_75t_R lockup latch (``scan_lockup_1_0``) on cfg_clk holds
+the bit for half a cycle, so that the difference in arrival between the two
+trees cannot lose it.
+
+The conditions of a shift are given in the table below.
+
++----------------+----------------------------------------------------------------+
+| Item           | Condition                                                      |
++================+================================================================+
+| scan_en        | 1 for the whole shift and 0 in operation. It is also the test  |
+|                | enable of the four clock gates (three lanes and the loader),   |
+|                | which it holds open.                                           |
++----------------+----------------------------------------------------------------+
+| Clocks         | core_clk and cfg_clk both at 10 ns (100 MHz), with the same    |
+|                | rising edges                                                   |
++----------------+----------------------------------------------------------------+
+| Port budgets   | 4,000 ps outside the block for scan_in and scan_out, against   |
+|                | core_clk                                                       |
++----------------+----------------------------------------------------------------+
+
+Sign-off holds ``scan_en`` at 0 in func and at 1 in shift by case analysis, so
+no sign-off mode times a change of ``scan_en`` or a capture cycle. The flow
+constraints time ``scan_en`` at speed against core_clk with 377.2 ps outside
+the block, and its buffer tree was built and repaired against that budget.
+
+6.2 Measured Chains
+-------------------
+
+The scan figures of run 07 are given in the table below. Equivalence matched
+7,553 registers in that run, and the stitching rule gives the one flop beyond
+eight chains of 944 to chain 0. The shift simulation ran 945 + 64 = 1,009
+cycles, which agrees.
+
++----------------------------------------+----------------------------------------+
+| Figure                                 | Run 07                                 |
++========================================+========================================+
+| Scan flops                             | 7,553, all flops of the block          |
++----------------------------------------+----------------------------------------+
+| Chain lengths                          | 945 flops on chain 0, 944 flops on     |
+|                                        | chains 1 to 7                          |
++----------------------------------------+----------------------------------------+
+| Lockup latches                         | 1, on chain 1                          |
++----------------------------------------+----------------------------------------+
+| Shift simulation of the final netlist  | Pass on all eight chains, 1,009 shift  |
+|                                        | cycles                                 |
++----------------------------------------+----------------------------------------+
+| One full load at 100 MHz               | 945 shift cycles, 9.45 us              |
++----------------------------------------+----------------------------------------+
+| Shift slack                            | Setup +4.72 ns at SS, hold +8.3 ps at  |
+|                                        | FF                                     |
++----------------------------------------+----------------------------------------+
+
+7 Views
+=======
+
+7.1 Build and Checks
+--------------------
+
+``make views`` writes the hand-off views from the final database (after the
+ECO) into ``build/views/``, together with a manifest of the files, and then
+checks them. In a clean checkout it first runs the flow to GDS. The checks are
+listed in the table below. ``make views-check-bad`` shows that each check
+refuses a damaged copy of its views.
+
++------------------------+--------------------------------------------------------+
+| Check                  | Condition                                              |
++========================+========================================================+
+| Liberty, each corner   | The view loads alone, and its signal and supply pins   |
+|                        | are those of the abstract.                             |
++------------------------+--------------------------------------------------------+
+| Corner order           | At each clocked output the clock-to-output of FF is    |
+|                        | below that of TT, and that of TT below SS.             |
++------------------------+--------------------------------------------------------+
+| Netlist                | It links against the kit with no physical-only cell,   |
+|                        | and its ports are the signal pins of the abstract.     |
++------------------------+--------------------------------------------------------+
+| Abstract and SPEF      | The abstract has the size of the die and a pin of the  |
+|                        | right type for each port, and its obstructions cover   |
+|                        | each SRAM on each routing layer that the SRAM uses.    |
+|                        | Each SPEF equals the extraction that the final timing  |
+|                        | read.                                                  |
++------------------------+--------------------------------------------------------+
+
+7.2 Contents
+------------
+
+The views are given in the table below with what each one leaves out.
+
++--------------+------------------------------+----------------+------------------------+
+| View         | Content                      | Corners or     | Left out               |
+|              |                              | modes          |                        |
++==============+==============================+================+========================+
+| GDS          | Routed layout with the kit's |                | SRAM layouts (the      |
+|              | standard-cell layouts        |                | platform ships none,   |
+|              |                              |                | so the ten macros are  |
+|              |                              |                | empty cells) and metal |
+|              |                              |                | fill                   |
++--------------+------------------------------+----------------+------------------------+
+| LEF abstract | Outline, 333 signal pins,    |                |                        |
+|              | VDD and VSS pins on M9,      |                |                        |
+|              | obstructions over each used  |                |                        |
+|              | layer                        |                |                        |
++--------------+------------------------------+----------------+------------------------+
+| Netlist      | Final Verilog with the scan  |                | Tap and filler cells   |
+|              | chains, clock trees and      |                |                        |
+|              | repair buffers               |                |                        |
++--------------+------------------------------+----------------+------------------------+
+| SPEF         | Parasitics of the final      | SS, TT, FF     | RC corners. One        |
+|              | layout                       |                | extraction with the    |
+|              |                              |                | kit's single rule set  |
+|              |                              |                | is written for all     |
+|              |                              |                | three corners.         |
++--------------+------------------------------+----------------+------------------------+
+| SDC          | Mode constraints with the    | func, shift    |                        |
+|              | port budgets resolved to     |                |                        |
+|              | their reference registers on |                |                        |
+|              | the extracted layout         |                |                        |
++--------------+------------------------------+----------------+------------------------+
+| Liberty      | Timing model with VDD and    | SS, TT and FF, | OCV derates, clock     |
+|              | VSS as supply pins           | for func and   | uncertainty, paths     |
+|              |                              | for shift      | between registers, and |
+|              |                              |                | the dependence of      |
+|              |                              |                | checks on slew         |
++--------------+------------------------------+----------------+------------------------+
+
+The Liberty view carries the setup and hold checks of the inputs, the
+clock-to-output arcs as tables over the output load, and the insertion delay of
+each clock pin. The OCV derates and the clock uncertainty of the constraints
+are not in it, so the chip analysis applies its own. The checks are single
+values, and the arcs were computed with an ideal edge at the clock pins,
+because a driving cell on a clock port is counted into every arc and shows the
+block's hold about 25 ps better than it is. Register-to-register paths,
+including those between core_clk and cfg_clk, stay inside the block, which is
+why section 2.1 holds the skew between the clock pins to the uncertainty.
+
+The SDC views name reference registers inside the block, so they apply to the
+netlist with its SPEF and not to the Liberty view. Timing through the SRAM
+macros rests on their typical-only Liberty views with a 10% derate at all
+corners (kgrid Block Specification, section 5), so each figure on those paths
+is an estimate. The netlist is simulated with the project's SRAM models in
+``tb/models/``, because the kit's model of the 256x64 macro ORs writes together
+and the 64x28 macro has none.
+
+7.3 Corners and Modes
+---------------------
+
+The corners are those of the kit's Liberty, as given in the table below. Both
+modes are timed at each of them.
+
++----------+-----------+--------------+-------------------------------------------------+
+| Corner   | Voltage   | Temperature  | Used for                                        |
++==========+===========+==============+=================================================+
+| SS       | 0.63 V    | 100 C        | Setup and hold                                  |
++----------+-----------+--------------+-------------------------------------------------+
+| TT       | 0.70 V    | 25 C         | Setup and hold, IR drop, power, clock slew      |
++----------+-----------+--------------+-------------------------------------------------+
+| FF       | 0.77 V    | 0 C          | Setup and hold                                  |
++----------+-----------+--------------+-------------------------------------------------+
+
+7.4 Figures of Run 07
+---------------------
+
+The sign-off figures of run 07, from whose database the views were written, are
+given in the table below. The worst setup path of the func mode starts at
+``m_axis_tready``, so the 470 ps budget of that input is the one with the least
+margin.
+
++------------------------------------+--------------------------------------------+
+| Figure                             | Run 07                                     |
++====================================+============================================+
+| Setup slack, func                  | +12.6 ps at SS, +131.7 ps at TT, +195.6 ps |
+|                                    | at FF                                      |
++------------------------------------+--------------------------------------------+
+| Hold slack, func and shift         | +25.5 ps at SS, +12.9 ps at TT, +8.3 ps at |
+|                                    | FF                                         |
++------------------------------------+--------------------------------------------+
+| Setup slack, shift                 | +4.72 ns at SS, +4.81 ns at TT, +4.86 ns   |
+|                                    | at FF                                      |
++------------------------------------+--------------------------------------------+
+| Clock-to-output of m_axis_tvalid   | 382.9 ps at SS, 281.4 ps at TT, 222.7 ps   |
+| in the Liberty view                | at FF                                      |
++------------------------------------+--------------------------------------------+
+| Abstract                           | 335 pins (333 signal, 2 supply), 10 SRAMs  |
+|                                    | covered                                    |
++------------------------------------+--------------------------------------------+
+| Netlist                            | 66,910 instances, 66,900 placed cells      |
++------------------------------------+--------------------------------------------+
+
+8 Known Limitations
+===================
+
+The limitations that the scripts and the run records show are given in the
+table below, each with its reason.
+
++------------------------------------------------+--------------------------------+
+| Limitation                                     | Reason                         |
++================================================+================================+
+| The clock nets are routed with the default     | Timing repair on a tree with a |
+| width and spacing, without a non-default rule. | non-default rule can stop with |
+|                                                | ODB-0445. The tree is built    |
+|                                                | with ``-apply_ndr none``.      |
++------------------------------------------------+--------------------------------+
+| The clock trees have no dummy loads.           | The tree builder finds no      |
+|                                                | physical master for its dummy  |
+|                                                | inverter (CTS-0118).           |
++------------------------------------------------+--------------------------------+
+| The SRAM macros are black boxes. Their timing  | The platform ships the two     |
+| is typical only with a 10% derate, their power | macros with a typical Liberty  |
+| is the figure of the requirements, and DRC and | view, no power and no layout.  |
+| LVS judge them by their LEF pins.              |                                |
++------------------------------------------------+--------------------------------+
+| The three SPEF files hold the same parasitics. | The kit's extraction rules     |
+|                                                | have one RC model.             |
++------------------------------------------------+--------------------------------+
+| Paths between registers, derates and           | OpenROAD's timing model keeps  |
+| uncertainty are not in the Liberty view.       | the arcs seen at the ports     |
+|                                                | only and is written without    |
+|                                                | the derates and uncertainty of |
+|                                                | the constraints.               |
++------------------------------------------------+--------------------------------+
+| No change of scan_en and no capture cycle is   | Both sign-off modes hold       |
+| signed off.                                    | scan_en constant.              |
++------------------------------------------------+--------------------------------+
+| DRC ran on 52 of the die's 260 windows, and    | The sign-off command chooses   |
+| 36,780 markers lay in 19 rules that stock      | the windows and leaves those   |
+| blocks break too (run 07).                     | rules unjudged.                |
++------------------------------------------------+--------------------------------+
+| LVS traced metal and vias to the cell pins,    | The kit has no LVS deck.       |
+| with 0 shorts and 0 of 67,679 nets open (run   |                                |
+| 07), and compared no devices.                  |                                |
++------------------------------------------------+--------------------------------+
+| Antennas are not checked in effect.            | ASAP7 states no antenna rule,  |
+|                                                | so the check only confirms     |
+|                                                | that the rules are empty.      |
++------------------------------------------------+--------------------------------+
+| The GDS carries no metal fill.                 | The flow places filler cells   |
+|                                                | only.                          |
++------------------------------------------------+--------------------------------+
+| The pin order within a span can change from    | Pins are placed next to their  |
+| one build to the next.                         | cells in each build.           |
++------------------------------------------------+--------------------------------+
+| Only static IR drop was analysed.              | The requirements set a static  |
+|                                                | limit only.                    |
++------------------------------------------------+--------------------------------+
