@@ -414,29 +414,88 @@ cycles, which agrees.
 --------------------
 
 ``make views`` writes the hand-off views from the final database (after the
-ECO) into ``build/views/``, together with a manifest of the files, and then
-checks them. In a clean checkout it first runs the flow to GDS. The checks are
-listed in the table below. ``make views-check-bad`` shows that each check
-refuses a damaged copy of its views.
+ECO) into ``build/handoff/``, checks them, and then writes and checks a
+manifest. In a clean checkout it first runs the flow to GDS. The folder holds
+only what goes to integration, which is the files in the table below. Logs,
+the constraints that the models were written from and the flat timing that
+the checks compare with stay in ``build/views/``.
 
-+------------------------+--------------------------------------------------------+
-| Check                  | Condition                                              |
-+========================+========================================================+
-| Liberty, each corner   | The view loads alone, and its signal and supply pins   |
-|                        | are those of the abstract.                             |
-+------------------------+--------------------------------------------------------+
-| Corner order           | At each clocked output the clock-to-output of FF is    |
-|                        | below that of TT, and that of TT below SS.             |
-+------------------------+--------------------------------------------------------+
-| Netlist                | It links against the kit with no physical-only cell,   |
-|                        | and its ports are the signal pins of the abstract.     |
-+------------------------+--------------------------------------------------------+
-| Abstract and SPEF      | The abstract has the size of the die and a pin of the  |
-|                        | right type for each port, and its obstructions cover   |
-|                        | each SRAM on each routing layer that the SRAM uses.    |
-|                        | Each SPEF equals the extraction that the final timing  |
-|                        | read.                                                  |
-+------------------------+--------------------------------------------------------+
++----------------------------------+------------------------------------------------------+
+| File                             | Content                                              |
++==================================+======================================================+
+| kgrid.gds                        | Routed layout                                        |
++----------------------------------+------------------------------------------------------+
+| kgrid.lef                        | Abstract                                             |
++----------------------------------+------------------------------------------------------+
+| kgrid.v                          | Netlist                                              |
++----------------------------------+------------------------------------------------------+
+| kgrid_MODE_CORNER.lib            | Timing models, func and shift at SS, TT and FF       |
++----------------------------------+------------------------------------------------------+
+| kgrid_CORNER.spef                | Parasitics, one file for each corner                 |
++----------------------------------+------------------------------------------------------+
+| kgrid_func.sdc, kgrid_shift.sdc  | Mode constraints with their reference registers      |
++----------------------------------+------------------------------------------------------+
+| kgrid_removed_cells.rpt          | Cells removed from the kit by the cell list          |
++----------------------------------+------------------------------------------------------+
+| kgrid_audit.rpt                  | Audit of the netlists and databases for removed      |
+|                                  | cells                                                |
++----------------------------------+------------------------------------------------------+
+| kgrid_view_checks.rpt            | Result lines of the model sessions and every view    |
+|                                  | check                                                |
++----------------------------------+------------------------------------------------------+
+| kgrid_manifest.txt               | Each file above with the make target and script that |
+|                                  | wrote it and its SHA-256, under the commit and the   |
+|                                  | checksum of the final database                       |
++----------------------------------+------------------------------------------------------+
+
+Each check runs in a session of its own and stops ``make views`` when it
+fails. The checks are given in the table below. The timing models are
+compared with flat timing of the hand-off netlist, read with the kit's
+Liberty and the hand-off SPEF of the same corner under the constraints that
+the model was written from. ``make views-check-bad`` gives each check a
+damaged copy of its views and fails unless the check refuses it.
+
++----------------------+------------------+-----------------------------------------------------+
+| Check                | Runs             | Condition                                           |
++======================+==================+=====================================================+
+| Clock edges          | Each model       | Every register clock pin has a rising clock         |
+|                      | session (6)      | arrival. In shift, the SE pins of all 7,553 scan    |
+|                      |                  | flops are held at 1.                                |
++----------------------+------------------+-----------------------------------------------------+
+| Liberty              | Each mode and    | The model loads alone in OpenSTA, and its signal    |
+|                      | corner (6)       | and supply pins are those of the abstract.          |
++----------------------+------------------+-----------------------------------------------------+
+| Corner order         | Each mode (2)    | At each clocked output the clock-to-output of FF is |
+|                      |                  | below that of TT, and that of TT below SS.          |
++----------------------+------------------+-----------------------------------------------------+
+| Timing               | Each mode and    | The model, instanced in a test top, gives every     |
+|                      | corner (6)       | port's setup, hold and clock-to-output within 5 ps  |
+|                      |                  | of flat timing, both timed without derates.         |
+|                      |                  | Timing that only one of them has is a failure.      |
++----------------------+------------------+-----------------------------------------------------+
+| Netlist              | Once             | It links against the kit with no physical-only      |
+|                      |                  | cell, and its ports are the signal pins of the      |
+|                      |                  | abstract.                                           |
++----------------------+------------------+-----------------------------------------------------+
+| Abstract and SPEF    | Once             | The abstract has the size of the die and a pin of   |
+|                      |                  | the right type for each port, and its obstructions  |
+|                      |                  | cover each SRAM on each routing layer that the SRAM |
+|                      |                  | uses. Each SPEF equals the extraction that the      |
+|                      |                  | final timing read.                                  |
++----------------------+------------------+-----------------------------------------------------+
+| Outline              | Once             | The abstract, placed in a test outline and bound to |
+|                      |                  | a top written from the netlist's ports, has the     |
+|                      |                  | ports of the final database in name, direction,     |
+|                      |                  | use, layer and shape, and its obstructions and pins |
+|                      |                  | cover all metal of the block on each routing layer. |
++----------------------+------------------+-----------------------------------------------------+
+| Audit                | Once             | The synthesized netlist, every stage database, the  |
+|                      |                  | final DEF and the hand-off netlist hold no removed  |
+|                      |                  | cell.                                               |
++----------------------+------------------+-----------------------------------------------------+
+| Manifest             | Once             | Every listed file is present with its checksum, and |
+|                      |                  | the folder holds no other file.                     |
++----------------------+------------------+-----------------------------------------------------+
 
 7.2 Contents
 ------------
@@ -453,10 +512,10 @@ The views are given in the table below with what each one leaves out.
 |              |                              |                | empty cells) and metal |
 |              |                              |                | fill                   |
 +--------------+------------------------------+----------------+------------------------+
-| LEF abstract | Outline, 333 signal pins,    |                |                        |
-|              | VDD and VSS pins on M9,      |                |                        |
-|              | obstructions over each used  |                |                        |
-|              | layer                        |                |                        |
+| LEF abstract | Outline, 333 signal pins,    |                | Routing resources over |
+|              | VDD and VSS pins on M9, one  |                | the block              |
+|              | obstruction on each layer    |                |                        |
+|              | from M1 to M9                |                |                        |
 +--------------+------------------------------+----------------+------------------------+
 | Netlist      | Final Verilog with the scan  |                | Tap and filler cells   |
 |              | chains, clock trees and      |                |                        |
@@ -480,15 +539,42 @@ The views are given in the table below with what each one leaves out.
 |              |                              |                | checks on slew         |
 +--------------+------------------------------+----------------+------------------------+
 
+Each obstruction of the abstract is one rectangle over the full width of the
+block, from y = 0 to y = 128.003 um of the 128.79 um die, on every layer from
+M1 to M9. It therefore overlaps every signal pin shape, so a top router that
+does not access pins under an obstruction must reach each pin from outside
+the outline, at the die edge where the pins lie. The strip from y = 128.003 um
+to the north edge is not obstructed on any layer, and the block has no metal
+there.
+
 The Liberty view carries the setup and hold checks of the inputs, the
-clock-to-output arcs as tables over the output load, and the insertion delay of
-each clock pin. The OCV derates and the clock uncertainty of the constraints
-are not in it, so the chip analysis applies its own. The checks are single
-values, and the arcs were computed with an ideal edge at the clock pins,
-because a driving cell on a clock port is counted into every arc and shows the
-block's hold about 25 ps better than it is. Register-to-register paths,
-including those between core_clk and cfg_clk, stay inside the block, which is
-why section 2.1 holds the skew between the clock pins to the uncertainty.
+clock-to-output arcs as tables over the output load, and the insertion delay
+of each clock pin. The checks are single values, and the arcs were computed
+with an ideal edge at the clock pins, because a driving cell on a clock port
+is counted into every arc and shows the block's hold about 25 ps better than
+it is. Register-to-register paths, including those between core_clk and
+cfg_clk, stay inside the block, which is why section 2.1 holds the skew
+between the clock pins to the uncertainty.
+
+The shift models are written with ``scan_en`` held at 1 on the SE pins of the
+7,553 scan flops and not on the port, where the shift SDC view holds it. From
+the port the constant also reaches the test enable of the four clock gates,
+and OpenSTA then disables their rising CLK to GCLK arc, so the registers
+behind the gates would have no rising edge and their inputs and outputs no
+timing in the model. In the shift models ``scan_en`` has setup and hold
+checks against core_clk, which the func models do not have, and every
+``scan_in`` has its checks and every ``scan_out`` its clock-to-output.
+
+The models hold nominal delays, because the model is written without the
+derates and uncertainty of the constraints, so the chip analysis applies its
+own. The top derates the model's clock-to-output arcs like those of any cell
+but not its setup and hold values, which then lack 5% of the block's clock
+insertion and port path delays. The earliest clock-to-output is taken from
+the latest path of the faster edge, which leaves out the spread between the
+block's paths to an output. With the derates the models are therefore
+optimistic by the amounts of section 7.4, which the chip analysis must either
+hold as margin at the ports or recover by derating the block's port paths
+itself.
 
 The SDC views name reference registers inside the block, so they apply to the
 netlist with its SPEF and not to the Liberty view. Timing through the SRAM
@@ -514,16 +600,17 @@ modes are timed at each of them.
 | FF       | 0.77 V    | 0 C          | Setup and hold                                  |
 +----------+-----------+--------------+-------------------------------------------------+
 
-7.4 Figures of Run 07
+7.4 Figures of Run 08
 ---------------------
 
-The sign-off figures of run 07, from whose database the views were written, are
-given in the table below. The worst setup path of the func mode starts at
-``m_axis_tready``, so the 470 ps budget of that input is the one with the least
-margin.
+The views were written from the final database of run 08 (commit 67c202b,
+built in a clean clone), whose ``signoff run`` gave SIGNOFF PASS. Its
+sign-off figures and those of the view checks are given in the table below.
+The worst setup path of the func mode starts at ``m_axis_tready``, so the
+470 ps budget of that input is the one with the least margin.
 
 +------------------------------------+--------------------------------------------+
-| Figure                             | Run 07                                     |
+| Figure                             | Run 08                                     |
 +====================================+============================================+
 | Setup slack, func                  | +12.6 ps at SS, +131.7 ps at TT, +195.6 ps |
 |                                    | at FF                                      |
@@ -537,11 +624,34 @@ margin.
 | Clock-to-output of m_axis_tvalid   | 382.9 ps at SS, 281.4 ps at TT, 222.7 ps   |
 | in the Liberty view                | at FF                                      |
 +------------------------------------+--------------------------------------------+
+| Register clock pins without a      | 0 of 7,564 in every mode and corner        |
+| rising edge in the model sessions  |                                            |
++------------------------------------+--------------------------------------------+
+| Port figures of the models against | 634 (func) and 636 (shift) at each corner, |
+| flat timing, without derates       | all within 1.0 ps                          |
++------------------------------------+--------------------------------------------+
 | Abstract                           | 335 pins (333 signal, 2 supply), 10 SRAMs  |
-|                                    | covered                                    |
+|                                    | covered, no open metal on M1 to M9         |
 +------------------------------------+--------------------------------------------+
 | Netlist                            | 66,910 instances, 66,900 placed cells      |
 +------------------------------------+--------------------------------------------+
+
+The optimism of the models with the derates (section 7.2) is given in the
+table below as the largest difference from flat timing over all ports of both
+modes, model minus flat, in ps. A chip analysis without its own derates on
+the block's port paths should keep these amounts as margin at the ports.
+
++---------------------------+-------------------+-------------------+-------------------+
+| Figure                    | SS                | TT                | FF                |
++===========================+===================+===================+===================+
+| Input setup               | -42.0 (resets)    | -30.3 (resets)    | -23.5 (resets)    |
++---------------------------+-------------------+-------------------+-------------------+
+| Input hold                | -23.7 (s_axil\_)  | -16.8 (s_axil\_)  | -12.9 (s_axil\_)  |
++---------------------------+-------------------+-------------------+-------------------+
+| Clock-to-output, latest   | -1.1 (s_axil\_)   | -1.0 (s_axil\_)   | -1.1 (s_axil\_)   |
++---------------------------+-------------------+-------------------+-------------------+
+| Clock-to-output, earliest | +26.4 (s_axil\_)  | +19.0 (s_axil\_)  | +14.4 (s_axil\_)  |
++---------------------------+-------------------+-------------------+-------------------+
 
 8 Known Limitations
 ===================

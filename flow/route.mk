@@ -291,7 +291,8 @@ views-flat: views-netlist views-timing
 
 views-check: views-gds views-lef views-netlist views-timing views-sdc views-reports views-flat
 	$(MAKE) --no-print-directory $(VIEW_CHECKS)
-	grep -h '^views:' $(addprefix $(VIEW_LOG)/,$(addsuffix .log,$(subst -,_,$(subst view-,,$(VIEW_CHECKS))))) \
+	grep -h '^views:' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/timing_$(mode)_$(corner).log)) \
+	    $(addprefix $(VIEW_LOG)/,$(addsuffix .log,$(subst -,_,$(subst view-,,$(VIEW_CHECKS))))) \
 	    > $(VIEWS)/$(DESIGN)_view_checks.rpt
 	cat $(VIEWS)/$(DESIGN)_view_checks.rpt
 
@@ -329,7 +330,9 @@ views-manifest: views-check
 # 10 ps short; one net's capacitance changed; and the good folder's manifest
 # beside files that differ from it or are missing, and one that it does not
 # list. Each check must refuse its copy. The timing checks compare with the
-# good flat timing.
+# good flat timing. Last, a shift session of the TT model, given the sign-off
+# case analysis of scan_en on the port, must stop on the registers behind
+# the clock gates.
 views-check-bad: views-manifest
 	rm -rf $(VIEWS_BAD) $(VIEW_BAD)
 	mkdir -p $(VIEWS_BAD) $(VIEW_BAD)
@@ -381,6 +384,13 @@ views-check-bad: views-manifest
 	grep -q 'kgrid.gds is listed but missing' $(VIEW_BAD)/check_manifest.log
 	grep -q 'kgrid_shift_TT.lib does not match its checksum' $(VIEW_BAD)/check_manifest.log
 	grep -q 'notes.txt is in the folder but not listed' $(VIEW_BAD)/check_manifest.log
+	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' \
+	    $(VIEW_WORK)/$(DESIGN)_model_shift.sdc > $(VIEW_BAD)/$(DESIGN)_model_shift.sdc
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(VIEW_BAD)/$(DESIGN)_model_shift.sdc
+	! $(VIEW_ENV) VIEWS='$(VIEWS_BAD)' VIEW_WORK='$(VIEW_BAD)' VIEW=timing VIEW_MODE=shift VIEW_CORNER=TT \
+	    VIEW_LIBS='$(strip $(call corner_libs,TT))' \
+	    $(OPENROAD) -log $(VIEW_BAD)/timing_shift_TT.log flow/views.tcl > /dev/null 2>&1
+	grep -q 'shift TT, [1-9][0-9]* of [0-9]* register clock pins without a rising edge' $(VIEW_BAD)/timing_shift_TT.log
 	@echo "views-check-bad: every check refused its copy"
 
 # -----------------------------------------------------------------------------

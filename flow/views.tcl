@@ -52,11 +52,22 @@ if {$view eq "model-sdc"} {
   set files [dict get {func {constraints/func.sdc constraints/kgrid.sdc} shift {constraints/shift.sdc}} $mode]
   set sdc_text ""
   set dropped 0
+  set moved 0
   foreach file $files {
     set text [string map {"\\\n" " "} [read_text $file]]
     foreach line [split $text "\n"] {
       if {[regexp {^\s*set_driving_cell\M} $line]} {
         incr dropped
+        continue
+      }
+
+      # Hold scan_en at 1 on the scan flops' SE pins, not on the port. From
+      # the port the constant also reaches the clock gates' SE pins, where
+      # OpenSTA disables the rising CLK to GCLK arc, and the registers behind
+      # the gates lose their rising edge.
+      if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]\s*$} $line]} {
+        append sdc_text {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]} "\n"
+        incr moved
         continue
       }
       if {[regexp {^\s*source\s+\[file join} $line]} continue
@@ -65,6 +76,9 @@ if {$view eq "model-sdc"} {
   }
   if {$dropped == 0} {
     error "views: no set_driving_cell found in $files"
+  }
+  if {$mode eq "shift" && $moved != 1} {
+    error "views: $files holds scan_en at 1 on the port $moved times, not once"
   }
   set handle [open $::env(VIEW_WORK)/kgrid_model_$mode.sdc w]
   puts -nonewline $handle $sdc_text
@@ -319,3 +333,44 @@ if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $lib_text "\\1$voltage_maps" lib_t
 set handle [open $lib_file w]
 puts -nonewline $handle $lib_text
 close $handle
+
+# A constant on a clock gate can disable its rising arc without a warning,
+# and the model then leaves out every register behind the gate. The count
+# follows the model, because a timing update ahead of write_timing_model
+# moved the functional SS clock-to-output up to 23 ps above flat timing.
+set registers [all_registers -clock_pins]
+set unclocked 0
+sta::find_timing 1
+foreach pin $registers {
+  set rising 0
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      if {[[$paths next] arrival] < 1.0} {
+        set rising 1
+      }
+    }
+    $paths finish
+  }
+  if {!$rising} {
+    incr unclocked
+  }
+}
+puts "views: $mode $corner, $unclocked of [llength $registers] register clock pins without a rising edge"
+if {$unclocked > 0} {
+  error "views: $mode $corner leaves $unclocked register clock pins without a rising edge"
+}
+
+if {$mode eq "shift"} {
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set held 0
+  foreach pin $scan_enables {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      incr held
+    }
+  }
+  puts "views: shift $corner, $held of [llength $scan_enables] scan flop SE pins held at 1"
+  if {$held == 0 || $held != [llength $scan_enables]} {
+    error "views: shift $corner holds $held of [llength $scan_enables] scan flop SE pins at 1"
+  }
+}

@@ -10,8 +10,12 @@ commit 67c202b in a clean clone, after its sign-off. The view scripts of this
 record (``flow/views.tcl``, the hand-off part of ``flow/route.mk`` and the
 four check scripts under ``scripts/``) were copied into that clone, where
 ``make -q`` found every flow stage up to date, and ``make views-check-bad
-THREADS=3`` ran once. It built the views, checked them, wrote the manifest and
-then had every check refuse a damaged copy, in 25 minutes.
+THREADS=3`` ran three times. The first run wrote the shift models under the
+sign-off case analysis of ``scan_en`` on the port, and the second stopped at
+a timing check (section 6). The third built the views, checked them, wrote
+the manifest and then had every check refuse a damaged copy, in 29
+minutes. The figures of this record are those of the third run unless
+section 6 says otherwise.
 
 The views are written in one OpenROAD session for each mode and corner from
 the mode constraints without their driving cells. The functional session of
@@ -50,7 +54,8 @@ changes``) and the checksum of ``build/pnr/final.odb``.
 | kgrid_audit.rpt              | views-reports  | scripts/audit_cells.py    | Audit of 16 netlists and         |
 |                              |                |                           | databases                        |
 +------------------------------+----------------+---------------------------+----------------------------------+
-| kgrid_view_checks.rpt        | views-check    | flow/route.mk             | Result lines of every view check |
+| kgrid_view_checks.rpt        | views-check    | flow/route.mk             | Result lines of the model        |
+|                              |                |                           | sessions and every view check    |
 +------------------------------+----------------+---------------------------+----------------------------------+
 
 3 Timing Models against Flat Timing
@@ -98,8 +103,8 @@ flat timing, the model's figure at the same port and the largest difference
 (model minus flat) over the group, all with the derates and in ps. A negative
 difference in setup, hold or latest clock-to-output, and a positive one in
 earliest clock-to-output, means the model is optimistic. Without the derates
-no difference exceeded 1.0 ps, and all 634 functional and 326 shift
-figures of each corner passed.
+no difference exceeded 1.0 ps (0.5 ps in shift), and all 634 functional and
+636 shift figures of each corner passed.
 
 The functional models are compared in the table below, each cell giving
 flat / model / difference.
@@ -144,15 +149,20 @@ flat / model / difference.
 |             | Input hold                | 214.4 / 194.8 / -19.6 | 166.1 / 151.9 / -14.2 | 138.6 / 127.1 / -11.5 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
 
-The shift models are compared in the table below. Ports that reach only
-registers behind the clock gates have no timing in shift mode (section 6).
+The shift models are compared in the table below. Every port that has timing
+in the functional models has it in the shift models too, and ``scan_en`` has
+setup and hold checks against core_clk in the shift models only.
 
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
 | Group       | Figure                    | SS                    | TT                    | FF                    |
 +=============+===========================+=======================+=======================+=======================+
-| ``s_axis_`` | Input setup               | 196.4 / 181.8 / -14.6 | 137.4 / 126.4 / -11.1 | 102.5 / 93.9 / -8.7   |
+| ``s_axis_`` | Input setup               | 251.4 / 218.9 / -32.5 | 186.5 / 162.4 / -24.1 | 167.0 / 146.8 / -20.2 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
-|             | Input hold                | -80.4 / -94.5 / -14.1 | -41.2 / -51.3 / -10.2 | -17.8 / -25.7 / -7.9  |
+|             | Input hold                | 170.2 / 152.5 / -21.9 | 143.6 / 128.6 / -16.3 | 129.5 / 117.5 / -12.8 |
++-------------+---------------------------+-----------------------+-----------------------+-----------------------+
+|             | Clock-to-output, latest   | 479.9 / 479.4 / -0.5  | 345.4 / 344.9 / -0.5  | 268.2 / 267.8 / -0.4  |
++-------------+---------------------------+-----------------------+-----------------------+-----------------------+
+|             | Clock-to-output, earliest | 408.5 / 426.3 / +17.8 | 298.2 / 310.4 / +12.1 | 233.4 / 241.9 / +8.4  |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
 | ``m_axis_`` | Input setup               | 189.1 / 160.3 / -28.8 | 137.5 / 115.9 / -21.6 | 113.3 / 95.8 / -17.5  |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
@@ -170,22 +180,23 @@ registers behind the clock gates have no timing in shift mode (section 6).
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
 |             | Clock-to-output, earliest | 376.2 / 390.1 / +26.4 | 272.5 / 282.5 / +19.0 | 212.1 / 219.2 / +14.4 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
-| ``scan_``   | Input setup               | -28.3 / -45.2 / -22.4 | -29.9 / -42.4 / -15.9 | -22.6 / -32.6 / -12.2 |
+| ``scan_``   | Input setup               | 212.3 / 199.7 / -22.4 | 159.4 / 147.6 / -15.9 | 132.6 / 122.6 / -12.4 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
-|             | Input hold                | 228.4 / 209.4 / -22.7 | 173.7 / 160.0 / -16.1 | 144.0 / 133.4 / -12.3 |
+|             | Input hold                | 228.4 / 209.4 / -22.7 | 173.7 / 160.0 / -16.1 | 144.0 / 133.4 / -12.7 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
-|             | Clock-to-output, latest   | 554.7 / 554.4 / -0.3  | 392.5 / 392.2 / -0.3  | 298.6 / 298.4 / -0.3  |
+|             | Clock-to-output, latest   | 560.5 / 560.3 / -0.3  | 411.3 / 411.1 / -0.3  | 322.6 / 322.4 / -0.3  |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
-|             | Clock-to-output, earliest | 426.0 / 438.7 / +15.5 | 314.8 / 323.8 / +10.2 | 251.0 / 257.8 / +7.5  |
+|             | Clock-to-output, earliest | 401.0 / 416.7 / +20.6 | 291.6 / 302.4 / +14.8 | 226.9 / 234.4 / +10.8 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
 | ``*_rst_n`` | Input setup               | 373.9 / 331.8 / -42.0 | 268.2 / 237.9 / -30.3 | 210.4 / 186.9 / -23.5 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
-|             | Input hold                | 214.4 / 194.8 / -22.3 | 166.1 / 151.9 / -16.4 | 138.6 / 127.1 / -12.9 |
+|             | Input hold                | 214.4 / 194.8 / -19.6 | 166.1 / 151.9 / -14.2 | 138.6 / 127.1 / -11.5 |
 +-------------+---------------------------+-----------------------+-----------------------+-----------------------+
 
 The chip analysis should therefore hold its own derates on the block's port
 paths, or keep the largest differences above (42 ps of reset setup and 24 ps
-of input hold at SS, 13 ps of input hold at FF) as margin at the ports.
+of input hold at SS, 13 ps of input hold at FF, and 26 ps of earliest
+clock-to-output at SS) as margin at the ports.
 
 4 Abstract in a Test Outline
 ============================
@@ -240,7 +251,7 @@ given in the table below.
 +-------------------+---------------------------------+----------------------------------------------+
 | Corner order,     | SS models under the FF names    | ``func m_axis_tvalid clock-to-output SS      |
 | func and shift    |                                 | 382.85898, TT 281.39856, FF 382.85898 ps is  |
-|                   |                                 | out of order``, 114 outputs (shift 109)      |
+|                   |                                 | out of order``, 114 outputs in each mode     |
 +-------------------+---------------------------------+----------------------------------------------+
 | Timing, func FF   | SS model under the FF name      | ``kgrid_func_FF.lib s_axis_tvalid input      |
 |                   |                                 | setup is 218.9 ps without derates, flat      |
@@ -270,24 +281,79 @@ given in the table below.
 |                   |                                 | checksum``, ``notes.txt is in the folder but |
 |                   |                                 | not listed``, 13 lines in all                |
 +-------------------+---------------------------------+----------------------------------------------+
+| Clock edges,      | Model constraints with          | ``views: shift TT, 4900 of 7564 register     |
+| shift TT session  | ``scan_en`` held at 1 on the    | clock pins without a rising edge``           |
+|                   | port                            |                                              |
++-------------------+---------------------------------+----------------------------------------------+
 
-6 Limits and Open Points
+6 Shift Models behind the Clock Gates
+=====================================
+
+The first run wrote the shift models from the sign-off shift constraints,
+which hold ``scan_en`` at 1 by case analysis on the port. The constant reaches
+the SE pins of the four clock gates as well, and OpenSTA then disables the
+gate's unconditional rising arc from CLK to GCLK, as ``report_disabled_edges``
+showed on the hand-off netlist at SS::
+
+    g_lane[0].clock_gate.icg CLK GCLK constant SE=1
+    g_lane[0].clock_gate.icg CLK GCLK when: !ENA*!SE constant SE=1
+
+The registers behind the three lane gates and the loader gate therefore saw
+only the falling clock edge. Their shift paths were not timed, and the shift
+models carried no check for ``scan_in[2]`` to ``scan_in[5]`` and no
+clock-to-output for ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]`` and
+``scan_out[7]``. Flat timing under the same constraints lost the same paths,
+so the timing check could not see it. Sign-off's own shift timing was not
+affected.
+
+The model constraints of the shift mode now hold ``scan_en`` at 1 on the SE
+pins of the scan flops, found by their cells (``SDF*``), in place of the port.
+The sign-off constraints and the shift SDC view keep the case analysis on the
+port. Each model session also counts the register clock pins without a
+rising clock arrival and stops when there is one, and in shift it requires
+every scan flop's SE pin at 1. Given the old constraint, the count stops the
+shift session (section 5).
+
+The second run placed the count ahead of ``write_timing_model``. The timing
+update that it made changed the functional SS model, whose timing check, the
+first to run, refused it with 228 failures, for example::
+
+    views: FAIL kgrid_func_SS.lib s_axil_rdata[8] clock-to-output, earliest is 444.0 ps without derates, flat 421.4 ps, +22.6 ps beyond 5 ps
+    views: FAIL kgrid_func_SS.lib scan_out[0] clock-to-output, latest is 544.3 ps without derates, flat 528.3 ps, +16.0 ps beyond 5 ps
+
+The count was moved behind the model. In the third run the three functional
+models were again identical in checksum to those of the first run.
+
+The shift models before and after are compared in the table below.
+
++-----------------------------------------------+---------------------+---------------------+
+| Shift models                                  | First run           | Third run           |
++===============================================+=====================+=====================+
+| Register clock pins without a rising edge, SS | 4,900 of 7,564      | 0 of 7,564          |
++-----------------------------------------------+---------------------+---------------------+
+| scan_in with setup and hold checks            | 4 of 8              | 8 of 8              |
++-----------------------------------------------+---------------------+---------------------+
+| scan_out with a clock-to-output arc           | 4 of 8              | 8 of 8              |
++-----------------------------------------------+---------------------+---------------------+
+| Clocked outputs in the corner order check     | 109                 | 114                 |
++-----------------------------------------------+---------------------+---------------------+
+| Port figures against flat timing, each corner | 326                 | 636                 |
++-----------------------------------------------+---------------------+---------------------+
+
+The count of the first run is that of an OpenSTA session on the hand-off
+netlist with the old model constraints at SS, which the bad case of section 5
+repeats at TT.
+
+7 Limits and Open Points
 ========================
-
-In shift mode the case analysis of ``scan_en`` at 1 disables the clock gate's
-unconditional rising arc from CLK to GCLK (``report_disabled_edges``:
-``g_lane[0].clock_gate.icg CLK GCLK constant SE=1``), so the registers behind
-the three lane gates and the loader gate see only the falling clock edge. On
-``final.odb`` with the shift constraints at SS, 4,900 of the 7,563 register
-clock pins had no rising arrival, against none in the functional mode. Their
-shift paths are therefore not timed, and the shift models carry no check for
-``scan_in[2]`` to ``scan_in[5]`` and no clock-to-output for ``scan_out[1]``,
-``scan_out[2]``, ``scan_out[4]`` and ``scan_out[7]``. Flat timing agrees
-with the models here, so the check cannot see it. The same scan paths are
-timed in the functional mode, where the gates pass both edges. With the case
-analysis set on the SE pins of the 7,553 scan flops in place of the port,
-every register clock pin kept its rising arrival.
 
 The SPEF is one extraction with the kit's single rule set, written under each
 corner's name. The GDS is copied as the GDS stage wrote and checked it, and
 the two SDC views are not checked by any view check.
+
+The scan flops are found by their cell names (``SDF*``), and the clock edge
+count runs after ``write_timing_model``, so a session that it stops has
+already written its model into the hand-off folder. The make target then
+stops before the manifest is written. In the test top of the timing check the
+query of the scan flops finds nothing, which is intended, since the model
+already holds the shift mode.
