@@ -13,9 +13,10 @@ edge. The function, ports and registers are specified in the kgrid Interface
 Specification and the architecture in the kgrid Block Specification.
 
 The block is delivered hard and flat, as one level named ``kgrid`` on ASAP7
-under the yield-approved cell list. It was signed off in run 07 (flow commit
-8617205, RTL frozen at b744e0e), and each figure in these notes names the run
-that produced it. Figures from runs stand in the tables of sections 2.3, 5.3,
+under the yield-approved cell list. It was signed off in run 09 (commit
+a7ccabd, RTL frozen at b744e0e), whose layout and sign-off figures equal those
+of runs 07 and 08, and each figure in these notes names the run that produced
+it. Figures from runs stand in the tables of sections 2.3, 5.3,
 6.2, 7.4 and 8. The block as seen from the chip is summarized in the table
 below.
 
@@ -115,7 +116,7 @@ neighbours the clock edge that the budgets assume.
 2.3 Measured Skew and Slew
 --------------------------
 
-The clock figures of run 07 are given in the table below, measured on the
+The clock figures of run 09 are given in the table below, measured on the
 extracted layout of the final database.
 
 +--------------------------------------+--------------------------+----------------------------+
@@ -179,7 +180,7 @@ RADIUS_SQ and the kernel table before the first tile and pushes origins once
 A core reset alone can end the grid stream inside a tile, without TLAST. The
 next word after the reset is word 0 of the next tile, and the consumer of
 ``m_axis`` must allow for the shortened tile. A four-state simulation of the
-RTL and of the synthesized netlist in run 07 found no control output unknown
+RTL and of the synthesized netlist in run 09 found no control output unknown
 after reset.
 
 4 Ports
@@ -321,12 +322,12 @@ because the block's IR drop was analysed with its M9 pins as the sources.
 The requirements limit the static IR drop to 2% per rail. It is judged at TT
 (0.7 V), where 2% is 14.0 mV. In the accelerator the drop of the chip grid down
 to the M9 pins adds to the drop inside the block, so the limit is shared
-between the two levels. The share that the block uses in run 07 and the share
+between the two levels. The share that the block uses in run 09 and the share
 left for the chip grid are given in the table below, together with the power
 that the grid must deliver.
 
 +------------------------+---------------+----------------------+-----------------------+
-| Figure                 | Limit         | Block, run 07        | Left for the chip     |
+| Figure                 | Limit         | Block, run 09        | Left for the chip     |
 |                        |               |                      | grid                  |
 +========================+===============+======================+=======================+
 | Static IR drop, VDD    | 2% (14.0 mV)  | 1.55% (10.9 mV)      | 0.45% (3.1 mV)        |
@@ -383,7 +384,7 @@ the block, and its buffer tree was built and repaired against that budget.
 6.2 Measured Chains
 -------------------
 
-The scan figures of run 07 are given in the table below. Equivalence matched
+The scan figures of run 09 are given in the table below. Equivalence matched
 7,553 registers in that run, and the stitching rule gives the one flop beyond
 eight chains of 944 to chain 0. The shift simulation ran 945 + 64 = 1,009
 cycles, which agrees.
@@ -690,7 +691,7 @@ table below, each with its reason.
 +------------------------------------------------+--------------------------------+
 | DRC ran on 52 of the die's 260 windows, and    | The sign-off command chooses   |
 | 36,780 markers lay in 19 rules that stock      | the windows and leaves those   |
-| blocks break too (run 07).                     | rules unjudged.                |
+| blocks break too (run 09).                     | rules unjudged.                |
 +------------------------------------------------+--------------------------------+
 | LVS traced metal and vias to the cell pins,    | The kit has no LVS deck.       |
 | with 0 shorts and 0 of 67,679 nets open (run   |                                |

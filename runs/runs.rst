@@ -23,9 +23,18 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 | 07  | 8617205            | signoff  | +12.6    | 0        | +8.3 (sign-off, | 0        | 0     | 14,584     |
 |     |                    |          |          |          | FF)             |          |       |            |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 08  | 67c202b            | signoff  | +12.6    | 0        | +8.3 (sign-off, | 0        | 0     | 14,584     |
+|     |                    |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 09  | a7ccabd            | signoff  | +12.6    | 0        | +8.3 (sign-off, | 0        | 0     | 14,584     |
+|     |                    |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after
 placement. WNS of runs 04 and 05 is the flow's extracted figure at SS, that of
-run 07 the sign-off figure, and hold the sign-off figure. DRC counts the
+runs 07 to 09 the sign-off figure, and hold the sign-off figure. Run 08 also
+traced the ECO's DRT-1231, built and checked the hand-off views, and ran DRC
+over three further seeds. Run 09 is ``make signoff`` from a fresh clone at one
+commit, without intervention. DRC counts the
 router's violations and the kit deck's markers outside the stock rules.

@@ -10,15 +10,16 @@ the 48 kernel coefficients over AXI4-Lite on a clock of half the core rate.
 
 The block is implemented flat on ASAP7 under the yield-approved cell list at
 1.06 GHz (943 ps), with three lanes, ten SRAM macros and 66,900 placed cells
-after routing. The RTL is frozen at commit b744e0e. It is **signed off**:
-`make signoff` rebuilt it from a clean checkout (run 07), and, once the
-pending rows that no longer failed were removed, `make signoff` on commit
-353c77a gave SIGNOFF PASS on that database and exited 0, with the project's
-own scan, four-state, audit, SLVT, floorplan and skew scripts passing.
+after routing. The RTL is frozen at commit b744e0e, and the outline at a die of
+192.132 x 128.790 um, which the locked limits hold as a goal. It is **signed
+off**: `make signoff` ran from a fresh clone of commit a7ccabd with an empty
+`HOME`, from start to end without intervention (run 09), and gave SIGNOFF PASS
+with every project script passing. Release 1.0, with the hand-off views and
+`signoff run --release`, has not been made yet.
 
 ![Routed kgrid block](runs/kgrid_routed.png)
 
-The routed block of run 07 is shown above, drawn by `flow/picture.tcl` from its
+The routed block of run 09 is shown above, drawn by `flow/picture.tcl` from its
 final database: the eight sample-buffer SRAMs in two rows with their pin
 channels on the west, the two bin directories in the middle band, and the
 lanes, crossbar and writer to the east.
@@ -27,49 +28,60 @@ lanes, crossbar and writer to the east.
 
 The targets of the specification are compared with the measured figures in the
 table below. Each figure names its run record in `runs/` and the commit the run
-was made on. Figures of run 07 come from `make signoff` in a clean clone, whose
+was made on. Figures of run 09 come from `make signoff` in a fresh clone, whose
 `signoff run signoff/kgrid.toml` extracted the parasitics itself. SRAM timing
 rests on typical-only views with a 10% derate, and SRAM power on the figures
 of the limits, so paths through the SRAMs, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +12.6 ps (func SS) | 07, 8617205 |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +8.3 ps (FF), +12.9 ps (TT), +25.5 ps (SS) | 07, 8617205 |
-| Setup at placement | >= -47 ps | +5.3 ps after repair (ideal clocks) | 07, 8617205 |
-| Throughput (`bench_throughput_pct`) | >= 90% | 100.5% on 8 tiles of 1,024 samples | 07, 8617205 |
-| Planned size | about 50,000 placed cells | 62,395 synthesized, 66,900 placed and routed, LANES = 3 | 01, 68ea3d3; 07, 8617205 |
-| Outline | 3:2 from 56% utilization, fixed at freeze | core 189.972 x 126.630 um, die 192.132 x 128.790 um; 60.6% after routing | 03, b7654fe; 07, 8617205 |
-| SLVT share | <= 32% of cells | 0.2% (126 cells) | 07, 8617205 |
-| Removed cells | none in any netlist or database | none (audit of the netlist, every stage database, final.odb and final.def) | 07, 8617205 |
-| Static IR drop | <= 2% per rail | 1.55% VDD, 1.21% VSS | 07, 8617205 |
-| Clock slew at TT | <= 60 ps | 30.5 ps | 07, 8617205 |
-| Pin slew and capacitance | Liberty limits | no pin over (worst slew 292 ps against 320 ps) | 07, 8617205 |
-| Port-register skew | <= 47.2 ps (func) | 24.3 ps | 07, 8617205 |
-| Skew between core_clk and cfg_clk | <= 30 ps (project target) | 8.6 ps (SS), 5.5 ps (FF) | 07, 8617205 |
-| Equivalence, rtl, gatesim, crossings | pass | pass | 07, 8617205 |
-| DRC, LVS, routing | no violation | 0, pass, 0 | 07, 8617205 |
-| Line and branch coverage | >= 90% | 100% and 100% | 07, 8617205 |
-| Mutants caught | 85% overall, 70% control | 28 of 30, 16 of 20 | 07, 8617205 |
-| Scan shift simulation | every chain | 8 chains of 944 flops pass | 07, 8617205 |
-| Four-state reset simulation | no unknown control output | pass on RTL and netlist | 07, 8617205 |
-| Power on the workload, TT | | 90.9 mW | 07, 8617205 |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +12.6 ps (func SS) | 09, a7ccabd |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +8.3 ps (FF), +12.9 ps (TT), +25.5 ps (SS) | 09, a7ccabd |
+| Setup at placement | >= -47 ps | +5.3 ps after repair (ideal clocks) | 09, a7ccabd |
+| Throughput (`bench_throughput_pct`) | >= 90% | 100.5% on 8 tiles of 1,024 samples | 09, a7ccabd |
+| Planned size | about 50,000 placed cells | 62,395 synthesized, 66,900 placed and routed, LANES = 3 | 01, 68ea3d3; 09, a7ccabd |
+| Outline | 3:2 from 56% utilization, fixed at freeze; die area at most 24,745 um2 | core 189.972 x 126.630 um, die 192.132 x 128.790 um (24,744.7 um2); 60.6% after routing | 03, b7654fe; 09, a7ccabd |
+| SLVT share | <= 32% of cells | 0.2% (126 cells) | 09, a7ccabd |
+| Removed cells | none in any netlist or database | none (audit of the netlist, every stage database, final.odb and final.def) | 09, a7ccabd |
+| Static IR drop | <= 2% per rail | 1.55% VDD, 1.21% VSS | 09, a7ccabd |
+| Clock slew at TT | <= 60 ps | 30.5 ps | 09, a7ccabd |
+| Pin slew and capacitance | Liberty limits | no pin over (worst slew 292 ps against 320 ps) | 09, a7ccabd |
+| Port-register skew | <= 47.2 ps (func) | 24.3 ps | 09, a7ccabd |
+| Skew between core_clk and cfg_clk | <= 30 ps (project target) | 8.6 ps (SS), 5.5 ps (FF) | 09, a7ccabd |
+| Equivalence, rtl, gatesim, crossings | pass | pass | 09, a7ccabd |
+| DRC, LVS, routing | no violation | 0, pass, 0 (DRC on 52 of 260 windows; 125 of 260 over four draws on run 08) | 09, a7ccabd; 08, 67c202b |
+| Line and branch coverage | >= 90% | 100% and 100% | 09, a7ccabd |
+| Mutants caught, draw 0 | 85% overall, 70% control | 28 of 30, 18 of 20 (16 by the top-level bench alone) | 09, a7ccabd |
+| Mutants caught, draws 1 and 2 | as above | 24 of 30 and 20 of 20 (draw 1 misses the overall bar); 30 of 30 and 19 of 20 | 02 record, 1d521f0 |
+| Scan shift simulation | every chain | 8 chains pass (chain 0 945 flops, chains 1 to 7 944), 7,553 flops | 09, a7ccabd |
+| Four-state reset simulation | no unknown control output | pass on RTL and netlist | 09, a7ccabd |
+| Power on the workload, TT | | 90.9 mW | 09, a7ccabd |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model, the RTL (frozen at
-b744e0e), the self-checking testbench with its twelve runs, coverage and
-mutants, the cell list and audit, synthesis, the mode constraints, the flow
-from floorplan to GDS with both clock trees balanced and a two-step ECO, the
-hand-off views with their checks, and every sign-off check (run 07).
+Closed at commit a7ccabd (run 09): the specification (`doc/`), the reference
+model, the RTL (frozen at b744e0e), the self-checking testbench with its twelve
+runs and the clock-gate bench, coverage and mutants, the cell list and audit,
+synthesis, the mode constraints, the flow from floorplan to GDS with both clock
+trees balanced and a two-step ECO, and every sign-off check.
 
-Open: nothing in `signoff/pending`. Six mutants survive with a written
-argument each (`runs/r02_mutants.rst`). DRC ran on 52 of the die's 260
-windows, as the command chooses them, and the SRAMs are black boxes with
-typical-only timing, so their paths, power and IR drop are estimates. The
-ECO's detailed route can stop with DRT-1231 on an untouched pin; the make rule
-then runs it again with that pin's net rerouted, which took one retry in run
-07.
+Open:
+
+- The ECO's detailed route stops with DRT-1231 when a repair window falls
+  between an old wire's end on a pin's M2 bar and the pin's access points, a
+  limitation of the router (run 08 record). The make rule keeps a named
+  workaround that routes that net again, and run 09 needed it once.
+- DRC ran on 52 of the die's 260 windows, as the command draws them, and the
+  union of four draws covers 125 (run 08 record of the DRC windows).
+- Mutants 4, 103 and 25 (draw 1) change the bank arbitration and are seen at
+  the ports only in time, and mutant 0 of draw 1 is not settled. Draw 1 misses
+  the overall bar, at 24 of 30 (`runs/r02_mutants.rst`).
+- The SRAMs are black boxes with typical-only timing, so their paths, power
+  and IR drop are estimates.
+- The hand-off views are built and checked on run 08's database
+  (`runs/r08_views.rst`), and the integration notes are in
+  `doc/integration.rst`. Release 1.0, with the release run and
+  `signoff run --release`, has not been made.
 
 ## Use
 
@@ -87,19 +99,19 @@ products go to `build/`.
 | `make gds` | Clock trees, routing, fill, final database and GDS (`build/pnr/final.gds`) |
 | `make signoff` | The whole flow to GDS, `signoff run`, and the project's own checks |
 | `make picture` | The layout picture of the placed block |
-| `make views` | The hand-off views (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for func and shift) and their checks, in `build/views/` |
+| `make views` | The hand-off folder `build/handoff/`: GDS, LEF, netlist, SPEF for SS, TT and FF, SDC for func and shift, Liberty for func and shift at SS, TT and FF, the removed-cell and audit reports and a manifest with checksums, and the checks of every view (`make views-check-bad` shows each check refusing a damaged copy) |
 | `make fourstate scan-sim skew` | The project's own four-state, scan shift and clock skew checks |
 | `python3 tests/gen_cases.py` | Regenerates the bench's cases in `tests/cases/` |
 
 `.ci/run` installs pytest, and Icarus and make from the distribution, where
-they are missing, and runs `make ci`. A run from a clean clone of 353c77a took
-23 minutes (1,354 s) on 15 cores with other runs beside it.
+they are missing, and runs `make ci`. A run from a clean clone of a7ccabd with
+an empty `HOME` and `THREADS=2` took 1,764 s on 15 cores with other runs beside it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), design review table |
+| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), integration notes (`integration.rst`), design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench, four-state testbench, SRAM simulation models |
 | `model/` | Bit-exact Python reference model and its tests |
