@@ -158,11 +158,11 @@ views-gds: $(PNR)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $(PNR)/final.gds $(VIEWS)/$(DESIGN).gds
 
-views-lef views-netlist: $(PNR)/final.odb flow/views.tcl
+views-lef views-netlist: $(PNR)/final.odb flow/views.tcl flow/view_procs.tcl
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
 	$(VIEW_ENV) VIEW=$(subst views-,,$@) $(OPENROAD) -log $(VIEW_WORK)/$(subst views-,,$@).log flow/views.tcl
 
-views-model-sdc: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_FILE)
+views-model-sdc: flow/views.tcl flow/view_procs.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_FILE)
 	@mkdir -p $(VIEW_WORK)
 	for mode in $(VIEW_MODES); do \
 	    $(VIEW_ENV) VIEW=model-sdc VIEW_MODE=$$mode \
@@ -173,7 +173,7 @@ views-model-sdc: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_FILE)
 # several corners loaded, the fast view takes the slow clock-to-output and
 # hides hold. The functional session of a corner extracts its SPEF, which
 # the shift session then reads.
-views-timing: $(PNR)/final.odb flow/views.tcl views-model-sdc
+views-timing: $(PNR)/final.odb flow/views.tcl flow/view_procs.tcl views-model-sdc
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	    case $$corner in \
