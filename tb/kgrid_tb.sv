@@ -745,7 +745,15 @@ module kgrid_tb;
     final_status(tile_total, 0);
   endtask
 
+  task automatic sink_until(int words);
+    sink_block = 1'b0;
+    wait (expect_point >= words);
+    sink_block = 1'b1;
+  endtask
+
   task automatic run_backpressure();
+    int paced_tile;
+    paced_tile = tile_total - 1;
     load_kernel_set(0, 1'b0);
     sink_block = 1'b1;
     fork
@@ -754,7 +762,7 @@ module kgrid_tb;
           @(posedge core_clk);
         repeat (3000)
           @(posedge core_clk);
-        if (beats_accepted >= beat_total)
+        if (beats_accepted >= tile_first[paced_tile])
           fail("the input never stalled behind a blocked output");
         sink_block = 1'b0;
         sink_ready_pct = 30;
@@ -766,8 +774,37 @@ module kgrid_tb;
         sink_block = 1'b0;
         sink_ready_pct = 100;
       end
-    join_none
-    run_stream(0, 0, 0, tile_total);
+      run_stream(0, 0, 0, paced_tile);
+    join
+
+    // Metered last tile
+    // Point p is dispatched once word p - 16 has left its writer slot, and a
+    // blocked sink holds one word in the output register. With words 0 to
+    // w - 1 taken, points up to w + 16 are therefore dispatched. The steps
+    // below send one point alone through each lane, as the last point that
+    // lane gets, so a lane clock gate that closes on a lone stage holds the
+    // tile back for good.
+    sink_block = 1'b1;
+    push_origin(paced_tile);
+    release_tile(paced_tile);
+
+    // Points up to 131, including the long points 120 and 121
+    sink_until(115);
+    repeat (300)
+      @(posedge core_clk);
+
+    // Long points 132 and 133 walk in lanes 0 and 1 while 134 and 135 wait
+    // behind them, so 136 goes alone to lane 2.
+    sink_until(120);
+    repeat (300)
+      @(posedge core_clk);
+
+    // Points 137 to 141 to lanes 0 and 1 in turn, then 142 and 143 alone
+    sink_until(125);
+    repeat (300)
+      @(posedge core_clk);
+    sink_block = 1'b0;
+    wait_tiles(tile_total);
     final_status(tile_total, 0);
   endtask
 
@@ -1490,7 +1527,8 @@ module kgrid_tb;
   //   errors        REGION, ORDER and KEEP errors, all-dropped tile, STATUS and register rules, AW and W apart (DR-1)
   //   framing       lost TLAST closes the tile at 512 beats, HOLD until FLUSH, rest of the tile discarded (DR-7,
   //                 DR-13), also with both buffer halves busy, and core_rst_n inside a discard
-  //   backpressure  long and random stalls of m_axis_tready
+  //   backpressure  long and random stalls of m_axis_tready, then a last tile metered by m_axis_tready so that
+  //                 one point passes alone through each lane
   //   kernel_busy   RADIUS_SQ and every KERNEL write refused while busy, writes at the cycle busy rises
   //   core_reset    core_rst_n alone in mid-traffic with odd toggles, ORIGIN write in the first cycle after,
   //                 CLEAR_ERRORS before, during and after, ORIGIN decided on either side of a reset end (DR-14)

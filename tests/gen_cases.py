@@ -332,6 +332,10 @@ def backpressure():
     case.add_set(km.RADIUS_SQ_MAX, KB)
     for origin, count in [((30, 40), 600), ((42, 40), 1024), ((54, 40), 151), ((66, 40), 700)]:
         case.add_tile(km.beats_from_samples(random_tile_words(generator, origin, count)), origin)
+
+    # Only points 120, 121, 132 and 133 have candidates, 48 each.
+    origin = (78, 40)
+    case.add_tile(km.beats_from_samples(random_tile_words(generator, origin, 48, [56])), origin)
     case.write()
 
 
