@@ -611,7 +611,9 @@ The runs are listed in the table below, each selected by ``+test=NAME``.
 | framing      | One TLAST removed, recovery by FLUSH, a core reset in a  | DR-7,   |
 |              | post-FLUSH discard, a discard with both halves busy      | DR-13   |
 +--------------+----------------------------------------------------------+---------+
-| backpressure | Long output backpressure                                 |         |
+| backpressure | Long and random output backpressure, then a last tile    |         |
+|              | metered by ``m_axis_tready`` so that one point passes    |         |
+|              | alone through each lane as its last point (section 6.1)  |         |
 +--------------+----------------------------------------------------------+---------+
 | kernel_busy  | Kernel and radius writes while BUSY and in the cycles    |         |
 |              | where BUSY rises, a refused write to every KERNEL index  |         |

@@ -253,11 +253,13 @@ change.
 | 1, 25     | Bank 0's round-robin order       | Open, as 4 and 103 of draw 0 (section 2.3).   |
 |           | skips lane 1                     | Only time changes at the ports.               |
 +-----------+----------------------------------+-----------------------------------------------+
-| 1, 0      | p8_valid left out of a lane's    | Open. The gate would freeze a lane only with  |
-|           | gate enable                      | a sample at stage 8 and every other stage,    |
-|           |                                  | the walk and the result empty. No run reached |
-|           |                                  | that state, and whether any input can is not  |
-|           |                                  | settled.                                      |
+| 1, 0      | p8_valid left out of lane 0's    | Caught at 7d4ec93. The backpressure run's     |
+|           | gate enable                      | last tile is metered by ``m_axis_tready`` so  |
+|           |                                  | that points 136, 142 and 143 pass alone down  |
+|           |                                  | the lanes as their last points. The mutated   |
+|           |                                  | gate then freezes the point at stage 8, and   |
+|           |                                  | the run stops on the watchdog with 142 words  |
+|           |                                  | of tile 4 received (section 3.3).             |
 +-----------+----------------------------------+-----------------------------------------------+
 
 For mutants 16, 30 and 101 an outside variant of the bench applied a core
@@ -266,3 +268,45 @@ reset of 2 and of 4 cycles during tile 0, right after a FLUSH, with
 at 1, and printed every port in every core cycle. The trace of each mutant
 equalled that of the design (0 of 14,364 and 14,366 lines differ). The
 arguments are not formal proofs, except that for mutant 26.
+
+3.3 Metered Tile
+----------------
+
+Mutant 0 of draw 1 is seen at the ports only when a lane's last point of a
+tile passes through the lane alone, and no earlier run reached that state.
+The backpressure run therefore ends with a fifth tile of 48 samples in bin 56
+(origin 78, 40), whose candidates fall on points 120, 121, 132 and 133. The
+sink is held, and let out up to words 115, 120 and 125 with a pause of 300
+cycles after each. Point p is dispatched once word p - 16 has left its writer
+slot (Block Specification, sections 3.3 and 3.5), so points 136, 142 and 143
+each enter an empty lane as the last point that lane gets. The results at
+commit 7d4ec93 are given in the table below.
+
++---------------------------------------------+-------------------+-------------------+
+| Check                                       | Before (1d521f0)  | After (7d4ec93)   |
++=============================================+===================+===================+
+| Draw 1, mutant 0, backpressure run          | passes            | fails, watchdog   |
++---------------------------------------------+-------------------+-------------------+
+| Draw 1, all (top-level bench alone)         | 24 of 30 (23)     | 25 of 30 (24)     |
++---------------------------------------------+-------------------+-------------------+
+| Draw 1, control                             | 20 of 20          | 20 of 20          |
++---------------------------------------------+-------------------+-------------------+
+| Draw 0, all and control                     | 28 of 30, 18 of   | 28 of 30, 18 of   |
+|                                             | 20                | 20                |
++---------------------------------------------+-------------------+-------------------+
+| Line and branch coverage                    | 100%, 100%        | 100%, 100%        |
++---------------------------------------------+-------------------+-------------------+
+| Simulated time of the twelve runs           | 183 us            | 185 us            |
++---------------------------------------------+-------------------+-------------------+
+
+Draw 1 still misses the overall bar of 26 of 30, with survivors 14, 16, 25,
+26 and 30. In a scratch copy of the RTL with one term of ``lane_active``
+dropped on one lane at a time (18 terms on each of the 3 lanes), the
+backpressure run caught 52 of the 54 copies. The two left drop
+``result_valid`` on lane 0 and on lane 1, whose frozen result at the end of
+the last tile does not reach a port. The
+run relies on the dispatch rules named above and cannot see that the
+isolation took place, so a change of those rules could leave it passing
+without isolating a point. The white-box bench checks only for a gate left
+open while the block is idle, not for a gate closed while a stage holds data,
+because the mutated netlist renames the internal nets that such a check needs.
