@@ -13,10 +13,10 @@ edge. The function, ports and registers are specified in the kgrid Interface
 Specification and the architecture in the kgrid Block Specification.
 
 The block is delivered hard and flat, as one level named ``kgrid`` on ASAP7
-under the yield-approved cell list. It was signed off in run 09 (commit
-a7ccabd, RTL frozen at b744e0e), whose layout and sign-off figures equal those
-of runs 07 and 08, and each figure in these notes names the run that produced
-it. Figures from runs stand in the tables of sections 2.3, 5.3,
+under the yield-approved cell list. This is release 1.0, made in run 10 from
+commit 7d4ec93 (RTL frozen at b744e0e), whose layout and sign-off figures
+equal those of runs 07 to 09, and each figure in these notes names the run
+that produced it. Figures from runs stand in the tables of sections 2.3, 5.3,
 6.2, 7.4 and 8. The block as seen from the chip is summarized in the table
 below.
 
@@ -116,11 +116,11 @@ neighbours the clock edge that the budgets assume.
 2.3 Measured Skew and Slew
 --------------------------
 
-The clock figures of run 09 are given in the table below, measured on the
+The clock figures of run 10 are given in the table below, measured on the
 extracted layout of the final database.
 
 +--------------------------------------+--------------------------+----------------------------+
-| Figure                               | Limit                    | Run 07                     |
+| Figure                               | Limit                    | Run 10                     |
 +======================================+==========================+============================+
 | Difference of the mean arrivals of   | 30 ps (project target)   | 8.6 ps at SS, 5.5 ps at FF |
 | core_clk and cfg_clk at the          |                          |                            |
@@ -180,7 +180,7 @@ RADIUS_SQ and the kernel table before the first tile and pushes origins once
 A core reset alone can end the grid stream inside a tile, without TLAST. The
 next word after the reset is word 0 of the next tile, and the consumer of
 ``m_axis`` must allow for the shortened tile. A four-state simulation of the
-RTL and of the synthesized netlist in run 09 found no control output unknown
+RTL and of the synthesized netlist in run 10 found no control output unknown
 after reset.
 
 4 Ports
@@ -322,12 +322,12 @@ because the block's IR drop was analysed with its M9 pins as the sources.
 The requirements limit the static IR drop to 2% per rail. It is judged at TT
 (0.7 V), where 2% is 14.0 mV. In the accelerator the drop of the chip grid down
 to the M9 pins adds to the drop inside the block, so the limit is shared
-between the two levels. The share that the block uses in run 09 and the share
+between the two levels. The share that the block uses in run 10 and the share
 left for the chip grid are given in the table below, together with the power
 that the grid must deliver.
 
 +------------------------+---------------+----------------------+-----------------------+
-| Figure                 | Limit         | Block, run 09        | Left for the chip     |
+| Figure                 | Limit         | Block, run 10        | Left for the chip     |
 |                        |               |                      | grid                  |
 +========================+===============+======================+=======================+
 | Static IR drop, VDD    | 2% (14.0 mV)  | 1.55% (10.9 mV)      | 0.45% (3.1 mV)        |
@@ -384,13 +384,13 @@ the block, and its buffer tree was built and repaired against that budget.
 6.2 Measured Chains
 -------------------
 
-The scan figures of run 09 are given in the table below. Equivalence matched
+The scan figures of run 10 are given in the table below. Equivalence matched
 7,553 registers in that run, and the stitching rule gives the one flop beyond
 eight chains of 944 to chain 0. The shift simulation ran 945 + 64 = 1,009
 cycles, which agrees.
 
 +----------------------------------------+----------------------------------------+
-| Figure                                 | Run 07                                 |
+| Figure                                 | Run 10                                 |
 +========================================+========================================+
 | Scan flops                             | 7,553, all flops of the block          |
 +----------------------------------------+----------------------------------------+
@@ -601,17 +601,18 @@ modes are timed at each of them.
 | FF       | 0.77 V    | 0 C          | Setup and hold                                  |
 +----------+-----------+--------------+-------------------------------------------------+
 
-7.4 Figures of Run 08
+7.4 Figures of Run 10
 ---------------------
 
-The views were written from the final database of run 08 (commit 67c202b,
-built in a clean clone), whose ``signoff run`` gave SIGNOFF PASS. Its
-sign-off figures and those of the view checks are given in the table below.
+The views were written from the final database of run 10, the release run
+(commit 7d4ec93, built in a fresh clone), whose ``signoff run`` gave SIGNOFF
+PASS, also under ``--release``. Its sign-off figures and those of the view
+checks are given in the table below, and equal those of the views of run 08.
 The worst setup path of the func mode starts at ``m_axis_tready``, so the
 470 ps budget of that input is the one with the least margin.
 
 +------------------------------------+--------------------------------------------+
-| Figure                             | Run 08                                     |
+| Figure                             | Run 10                                     |
 +====================================+============================================+
 | Setup slack, func                  | +12.6 ps at SS, +131.7 ps at TT, +195.6 ps |
 |                                    | at FF                                      |
@@ -691,11 +692,11 @@ table below, each with its reason.
 +------------------------------------------------+--------------------------------+
 | DRC ran on 52 of the die's 260 windows, and    | The sign-off command chooses   |
 | 36,780 markers lay in 19 rules that stock      | the windows and leaves those   |
-| blocks break too (run 09).                     | rules unjudged.                |
+| blocks break too (run 10).                     | rules unjudged.                |
 +------------------------------------------------+--------------------------------+
 | LVS traced metal and vias to the cell pins,    | The kit has no LVS deck.       |
 | with 0 shorts and 0 of 67,679 nets open (run   |                                |
-| 07), and compared no devices.                  |                                |
+| 10), and compared no devices.                  |                                |
 +------------------------------------------------+--------------------------------+
 | Antennas are not checked in effect.            | ASAP7 states no antenna rule,  |
 |                                                | so the check only confirms     |
