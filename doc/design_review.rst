@@ -154,9 +154,11 @@ Integration Notes, section 9.
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 | DR-19 | medium   | Release 1.1 takes 280 minutes from a     | The patched synthesis runs beside    | Run 13 (``make signoff``   |
 |       |          | clean checkout at 8 threads. A serial    | release 1.1's flow, and the ECO      | from release 1.1's GDS     |
-|       |          | ECO route, sign-off and scripts after it | branch beside release 1.1's          | took 62 minutes); the      |
-|       |          | would not end within six hours, one      | sign-off, since both only read its   | release run of 1.2, not    |
-|       |          | working session.                         | final database.                      | yet made                   |
+|       |          | ECO route, sign-off and scripts after it | branch beside release 1.1's          | took 62 minutes); run 14,  |
+|       |          | would not end within six hours, one      | sign-off, since both only read its   | the release run of 1.2     |
+|       |          | working session.                         | final database.                      | (164 minutes to the end of |
+|       |          |                                          |                                      | ``--release``, on a faster |
+|       |          |                                          |                                      | machine than run 12's)     |
 +-------+----------+------------------------------------------+--------------------------------------+----------------------------+
 
 2 Budgets

@@ -22,9 +22,12 @@ figures of run 12 describe release 1.1, and tables that still name run 10
 were not measured again on release 1.1. Figures from runs stand in the tables
 of sections 2.3, 5.3, 6.2, 7.4 and 8. ECO 01 (section 9, run 13) rounds the
 grid words half up on release 1.1's routed layout, with its ports, pins,
-clock trees and placement unchanged, and ``make views`` writes the hand-off
-views from the ECO's layout, which is to become release 1.2. The block as seen
-from the chip is summarized in the table below.
+clock trees and placement unchanged. The ECO's layout is release 1.2, made in
+run 14 from commit cea7f00, and ``make views`` writes the hand-off views from
+it. Run 14 built release 1.1 again with the same figures as run 12, so the
+figures of run 12 in these notes hold for release 1.1 as built at cea7f00, and
+section 9.4 gives those of release 1.2. The block as seen from the chip is
+summarized in the table below.
 
 +----------------+----------------------------------------------------------------+
 | Item           | Value                                                          |
@@ -757,6 +760,11 @@ table below, each with its reason.
 | Only static IR drop was analysed.              | The requirements set a static  |
 |                                                | limit only.                    |
 +------------------------------------------------+--------------------------------+
+| Hold inside the block has +5.0 ps at FF (run   | No flat analysis with a top's  |
+| 14), judged on the block alone. The margin     | netlist and parasitics was run |
+| that a top's parasitics and coupling at the    | in this work.                  |
+| ports leave inside the block is not known.     |                                |
++------------------------------------------------+--------------------------------+
 
 9 ECO 01: Grid Words Rounded Half Up
 ====================================
@@ -793,7 +801,8 @@ unchanged.
 --------------------------------
 
 The ports, pins, outline, supply pins, clock trees and scan chains are those of
-release 1.1. The hand-off files change as given in the table below (run 13).
+release 1.1. The hand-off files change as given in the table below (run 13;
+run 14 wrote the same pins and obstructions, see section 9.4).
 
 +----------------+--------------------------------------------------------------+
 | File           | Change against release 1.1                                   |
@@ -844,15 +853,19 @@ accumulator half, which is the complement of the new bit 7 term
 the OR of their two inputs, so tying both inputs to the AND2 gives them the
 new term.
 
-9.4 Figures of Run 13
----------------------
+9.4 Figures of Runs 13 and 14
+-----------------------------
 
 Run 13 built ECO 01 from run 12's final database and signed it off with its
-own configuration, which gave SIGNOFF PASS. Its figures are given in the
-table below against those of release 1.1.
+own configuration, which gave SIGNOFF PASS. Run 14, the release run of
+release 1.2, built release 1.1 and the ECO from a fresh clone of cea7f00 and
+gave SIGNOFF PASS for both configurations, and for the ECO's under
+``--release`` too, with the same figures as runs 12 and 13. They are given
+in the table below.
 
 +------------------------------------+------------------------+------------------------+
-| Figure                             | Release 1.1 (run 12)   | ECO 01 (run 13)        |
+| Figure                             | Release 1.1 (runs 12   | Release 1.2, ECO 01    |
+|                                    | and 14)                | (runs 13 and 14)       |
 +====================================+========================+========================+
 | Setup slack, func SS / TT / FF     | +11.5 / +138.7 /       | +11.5 / +139.1 /       |
 |                                    | +191.8 ps              | +192.7 ps              |
@@ -872,3 +885,9 @@ The hold figure at FF rose by 0.9 ps although no hold path changed. The new
 wires couple into clock leaf nets of the lanes, the clock arrivals moved by
 fractions of a picosecond, and the port budgets then count from another
 reference register.
+
+In run 14 the abstract of release 1.2 was compared with release 1.1's, written
+from the same build: the 335 pins and the obstructions are equal shape for
+shape, and only the order in which the file lists the pins differs. The hand-off
+views of run 14 passed every view check, the models within 0.6 ps of flat
+timing without derates.

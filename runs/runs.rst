@@ -41,6 +41,9 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 | 13  | 81a5436 (ECO 01 on | signoff  | +11.5    | 0        | +5.0 (sign-off, | 0        | 0     | 14,560     |
 |     | run 12's database) |          |          |          | FF)             |          |       |            |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 14  | cea7f00 (release   | release  | +11.5    | 0        | +5.0 (sign-off, | 0        | 0     | 14,560     |
+|     | 1.2)               |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after
@@ -53,5 +56,7 @@ commit, without intervention. Run 10 is the release run of release 1.0:
 clone of the release commit. Run 11 holds the trials of the pin plan and the
 clock-net rule, whose row gives trial 11a at global route (its area after the
 tree). Run 12 is the release run of release 1.1. Run 13 built and signed off ECO 01
-on run 12's final database, with its own configuration. DRC counts the
+on run 12's final database, with its own configuration. Run 14 is the release
+run of release 1.2: release 1.1 and ECO 01 from a fresh clone, with the
+figures of runs 12 and 13; its row gives the ECO's layout. DRC counts the
 router's violations and the kit deck's markers outside the stock rules.

@@ -9,70 +9,113 @@ the reference model in `model/`. Software sets the tile origins, the radius and
 the 48 kernel coefficients over AXI4-Lite on a clock of half the core rate.
 
 The block is implemented flat on ASAP7 under the yield-approved cell list at
-1.06 GHz (943 ps), with three lanes, ten SRAM macros and 66,584 placed cells
-after routing, on a die of 192.132 x 128.790 um. This is **release 1.1**, made
-from commit 5f401ba. Against release 1.0 (commit 7d4ec93, run 10) it fixes
-every pin by a plan from the floorplan on, and routes every clock net on a
-double-spacing non-default rule; the RTL, testbench, limits and outline are
-unchanged. Its release run (run 12) built the block from a fresh clone of
-that commit with an empty `HOME`: `make signoff` from start to end without
-intervention; `make views-check-bad`, which builds all of `make views` with
-every view check and then shows each check refusing a damaged copy; and
-`signoff run signoff/kgrid.toml --release` on the same build. The last two
-ran beside the tail of `make signoff`, once its GDS and its recorded figures
-existed. Both sign-off runs gave SIGNOFF PASS, and every project script and
-view check passed.
+1.06 GHz (943 ps), with three lanes, ten SRAM macros and 66,590 placed cells
+after routing, on a die of 192.132 x 128.790 um. This is **release 1.2**, made
+from commit cea7f00, whose release run is run 14 (`runs/r14_release12.rst`).
+Release 1.2 is release 1.1 (commit 5f401ba, run 12) with ECO 01: every grid
+word is rounded half up in place of truncated, by a functional ECO on release
+1.1's routed layout, with six AND2 cells in former filler sites and 18 nets
+routed again, and every start cell and every other wire unchanged. The RTL,
+testbench, constraints, limits, pin plan and outline of release 1.1 are
+unchanged; the ECO's RTL, bench, model and specification changes are patches
+in `eco/01_round/` (section "ECO 01" below).
 
-ECO 01 rounds every grid word half up in place of truncating it, as a
-functional ECO on the routed layout of release 1.1: six AND2 cells in former
-filler sites and 18 nets routed again, with every start cell and every other
-wire unchanged. It was built and signed off from run 12's final database in
-run 13 (commit 81a5436; section "ECO 01" below) and gave SIGNOFF PASS under
-its own configuration, under `--release` too, with every project check and
-view check passing on its layout. Its layout is to become release 1.2, whose release
-run from a fresh clone has not been made yet.
+The release run built the block from a fresh clone of cea7f00 with an empty
+`HOME` and an empty build folder: `make signoff THREADS=8` from start to end
+without intervention, which builds release 1.1 and signs it off, and beside
+that sign-off builds ECO 01 on release 1.1's final database and signs it off;
+`make views-check-bad`, which builds all of `make views` from the ECO's
+layout with every view check and then shows each check refusing a damaged
+copy; and `signoff run signoff/kgrid_eco01.toml --release` on the same
+build. `signoff/kgrid.toml` gave SIGNOFF PASS on release 1.1's database and
+`signoff/kgrid_eco01.toml` on the ECO's, under `--release` too, and every
+project script and view check passed on both layouts. From the start of
+`make signoff` to the end of the release bars the run took 164 minutes
+(section "Release 1.2").
 
-![Routed kgrid block](runs/kgrid_routed.png)
+![Routed kgrid block of release 1.2, with the cells of ECO 01 marked](runs/kgrid_eco01.png)
 
-The routed block of run 12 is shown above, drawn by `flow/picture.tcl` from its
-final database: the eight sample-buffer SRAMs in two rows with their pin
-channels on the west, the two bin directories in the middle band, and the
-lanes, crossbar and writer to the east.
+The routed block of release 1.2 is shown above, drawn by
+`flow/eco01_picture.tcl` from the ECO's final database (run 13; the picture
+drawn from run 14's database is byte-identical): the eight sample-buffer
+SRAMs in two rows with their pin channels on the west, the two bin
+directories in the middle band, and the lanes, crossbar and writer to the
+east. Each of ECO 01's six cells is marked by a dark square of 8 x 8 um, in
+the lanes' accumulators.
 
 ## Targets and results
 
-The targets of the specification are compared with the measured figures in the
-table below. Each figure names its run record in `runs/` and the commit the run
-was made on. Figures of run 12 come from the release run in a fresh clone,
-whose `signoff run signoff/kgrid.toml` extracted the parasitics itself. SRAM timing
-rests on typical-only views with a 10% derate, and SRAM power on the figures
-of the limits, so paths through the SRAMs, power and IR drop are estimates.
+The targets of the specification are compared with the measured figures of
+release 1.2 in the table below. Each figure names its run record in `runs/`
+and the commit the run was made on. Figures of run 14 come from the release
+run of release 1.2 in a fresh clone, whose `signoff run
+signoff/kgrid_eco01.toml` extracted the parasitics of the ECO's layout
+itself. SRAM timing rests on typical-only views with a 10% derate, and SRAM
+power on the figures of the limits, so paths through the SRAMs, power and IR
+drop are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +11.5 ps (func SS) | 12, 5f401ba |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +4.1 ps (FF), +8.5 ps (TT), +12.8 ps (SS) | 12, 5f401ba |
-| Setup at placement | >= -47 ps | +4.7 ps after repair (ideal clocks) | 12, 5f401ba |
-| Throughput (`bench_throughput_pct`) | >= 90% | 100.5% on 8 tiles of 1,024 samples | 12, 5f401ba |
-| Planned size | about 50,000 placed cells | 62,395 synthesized, 66,584 placed and routed, LANES = 3 | 01, 68ea3d3; 12, 5f401ba |
-| Outline | 3:2 from 56% utilization, fixed at freeze; die area at most 24,745 um2 | core 189.972 x 126.630 um, die 192.132 x 128.790 um (24,744.7 um2); 60.5% after routing | 03, b7654fe; 12, 5f401ba |
-| SLVT share | <= 32% of cells | 0.2% (149 cells) | 12, 5f401ba |
-| Removed cells | none in any netlist or database | none (audit of the netlist, every stage database, final.odb and final.def) | 12, 5f401ba |
-| Static IR drop | <= 2% per rail | 1.55% VDD, 1.21% VSS | 12, 5f401ba |
-| Clock slew at TT | <= 60 ps | 36.4 ps | 12, 5f401ba |
-| Pin slew and capacitance | Liberty limits | no pin over (worst slew 308 ps against 320 ps) | 12, 5f401ba |
-| Port-register skew | <= 47.2 ps (func) | 14.5 ps | 12, 5f401ba |
-| Skew between core_clk and cfg_clk | <= 30 ps (project target) | 16.4 ps (SS), 9.9 ps (FF) | 12, 5f401ba |
-| Equivalence, rtl, gatesim, crossings | pass | pass | 12, 5f401ba |
-| DRC, LVS, routing | no violation | 0, pass, 0 (DRC on 52 of 260 windows) | 12, 5f401ba |
-| Line and branch coverage | >= 90% | 100% and 100% | 12, 5f401ba |
-| Mutants caught, draw 0 | 85% overall, 70% control | 28 of 30, 18 of 20 (16 of 20 by the top-level bench alone) | 12, 5f401ba |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +11.5 ps (func SS) | 14, cea7f00 |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.0 ps (FF), +8.8 ps (TT), +13.1 ps (SS) | 14, cea7f00 |
+| Setup at placement | >= -47 ps | +4.7 ps after repair (ideal clocks, release 1.1's stages) | 14, cea7f00 |
+| Throughput (`bench_throughput_pct`) | >= 90% | 100.5% on 8 tiles of 1,024 samples | 14, cea7f00 |
+| Planned size | about 50,000 placed cells | 62,534 synthesized (patched RTL), 66,590 placed and routed, LANES = 3 | 01, 68ea3d3; 14, cea7f00 |
+| Outline | 3:2 from 56% utilization, fixed at freeze; die area at most 24,745 um2 | core 189.972 x 126.630 um, die 192.132 x 128.790 um (24,744.7 um2); 60.5% after routing | 03, b7654fe; 14, cea7f00 |
+| SLVT share | <= 32% of cells | 0.2% (149 cells) | 14, cea7f00 |
+| Removed cells | none in any netlist or database | none (audit of both netlists, every stage database of release 1.1 and the ECO, final.odb and final.def) | 14, cea7f00 |
+| Static IR drop | <= 2% per rail | 1.55% VDD, 1.21% VSS | 14, cea7f00 |
+| Clock slew at TT | <= 60 ps | 36.4 ps | 14, cea7f00 |
+| Pin slew and capacitance | Liberty limits | no pin over (worst slew 308 ps against 320 ps) | 14, cea7f00 |
+| Port-register skew | <= 47.2 ps (func) | 14.5 ps | 14, cea7f00 |
+| Skew between core_clk and cfg_clk | <= 30 ps (project target) | 16.4 ps (SS), 9.9 ps (FF) | 14, cea7f00 |
+| Equivalence, rtl, gatesim, crossings | pass | pass (equivalence and rtl against the patched RTL) | 14, cea7f00 |
+| DRC, LVS, routing | no violation | 0, pass, 0 (DRC on 52 of 260 windows) | 14, cea7f00 |
+| Line and branch coverage | >= 90% | 100% and 100% | 14, cea7f00 |
+| Mutants caught, draw 0 | 85% overall, 70% control | 28 of 30, 18 of 20 (16 of 20 by the top-level bench alone) | 14, cea7f00 |
 | Mutants caught, draws 1 and 2 | as above | 25 of 30 and 20 of 20 (draw 1 misses the overall bar); 30 of 30 and 19 of 20 | 02 record, 7d4ec93 and 1d521f0 |
-| Scan shift simulation | every chain | 8 chains pass (chain 0 945 flops, chains 1 to 7 944), 7,553 flops | 12, 5f401ba |
-| Four-state reset simulation | no unknown control output | pass on RTL and netlist | 12, 5f401ba |
-| Power on the workload, TT | | 90.9 mW | 12, 5f401ba |
-| Fixed pins (release 1.1) | every pin at its planned position, layer and FIXED | 333 of 333 in the placed database and in the abstract | 12, 5f401ba |
-| Clock-net rule (release 1.1) | every clock net on CLOCK_2S, spacing kept | 570 of 570; nearest other wire 0.072 um on M4 and M5, 0.096 um on M6 and M7 (rule 0.048 and 0.064) | 12, 5f401ba |
+| Scan shift simulation | every chain | 8 chains pass (chain 0 945 flops, chains 1 to 7 944), 7,553 flops | 14, cea7f00 |
+| Four-state reset simulation | no unknown control output | pass on the patched RTL and its netlist | 14, cea7f00 |
+| Power on the workload, TT | | 90.9 mW | 14, cea7f00 |
+| Fixed pins | every pin at its planned position, layer and FIXED | 333 of 333 in the final database and in the abstract; the abstract's pins equal release 1.1's shape for shape | 14, cea7f00 |
+| Clock-net rule | every clock net on CLOCK_2S, spacing kept | 570 of 570; nearest other wire 0.072 um on M4 and M5, 0.096 um on M6 and M7 (rule 0.048 and 0.064) | 14, cea7f00 |
+| Frozen layout (ECO 01) | no start cell moved; cells added and nets routed again at most the estimate | 0 moved, 0 removed, 0 resized; 6 added (at most 6), 18 nets (at most 18) | 14, cea7f00 |
+| Release run | within six hours at 8 threads | 164 min from `make signoff` to the end of `--release` | 14, cea7f00 |
+
+## Release 1.2
+
+Release 1.2 is commit cea7f00, and its release run is run 14
+(`runs/r14_release12.rst`). The steps and their times are given in the table
+below (times UTC, 15 cores).
+
+| Step | Time | Duration | Result |
+|---|---|---|---|
+| `make signoff THREADS=8` | 13:03:52 to 15:31:23 | 147.5 min | pass |
+| of which release 1.1 from the cell list to its GDS (patched synthesis beside its synthesis) | 13:03:52 to 14:59:52 | 116.0 min | pass |
+| of which release 1.1's `signoff run --record` and scripts | 14:59:57 to 15:19:41 | 19.7 min | pass, 28 |
+| of which ECO 01 to its GDS, beside release 1.1's sign-off | 14:59:52 to 15:07:28 | 7.6 min | pass |
+| of which ECO 01's `signoff run --record`, scripts and bad cases | 15:07:34 to 15:31:23 | 23.8 min | pass, 29 |
+| `make views-check-bad THREADS=6`, with all of `make views` first | 15:17:45 to 15:34:43 | 17.0 min | pass |
+| `signoff run signoff/kgrid_eco01.toml --release` | 15:34:03 to 15:47:25 | 13.4 min | pass, 30 |
+
+Every figure of release 1.1 and of the ECO equals that of runs 12 and 13, and
+`runs/signoff.csv` as the two recorded runs wrote it in the clone equals the
+committed file byte for byte. The machine of run 14 was faster than that of
+run 12: release 1.1 reached its GDS after 116 minutes against 252. On run
+12's machine `make signoff` would take about 5.2 hours (run 13 record,
+section 6), which this run does not measure.
+
+Against release 1.1 the function changes in one respect, the rounding of the
+grid words (section "ECO 01" below, and section 9 of the integration notes).
+The ports, pins, outline, clock trees, placement of every release 1.1 cell
+and every other wire are those of release 1.1. The abstract's pins and
+obstructions are release 1.1's shape for shape (in another order in the
+file), and the Liberty tables differ by at most 0.15 ps (run 13).
+
+Release 1.1 and 1.0 rebuild from their own commits: a clone of 5f401ba or
+7d4ec93, then `make signoff` and `make views`. Release 1.1's database is also
+built by `make signoff` at cea7f00, with the commands of run 12, as
+`build/pnr/final.odb`.
 
 ## Release 1.1
 
@@ -92,13 +135,18 @@ chip integration needs to place eight kgrid blocks as hard blocks:
   on the nets after the tree's repairs and before global routing.
   `scripts/check_clock_rule.py` holds the final DEF to it.
 
-Its release run is run 12 (`runs/r12_release.rst`), and the figures of the
-table above come from it. In short, setup slack is +11.5 ps (func, SS), hold
+Its release run is run 12 (`runs/r12_release.rst`), and run 14 built its
+database again with the same commands and the same figures. In short, setup slack is +11.5 ps (func, SS), hold
 slack +4.1 ps (FF), the die 24,744.7 um2 with 66,584 cells at 60.5%, the
 static IR drop 1.55%, and power 90.9 mW on the workload at TT. `signoff run
 --release` gave SIGNOFF PASS with 29 checks passed, and the view models match
 flat timing within 0.6 ps without derates. The trials that decided the plan
 and the rule are run 11 (`runs/r11_pins_and_clock_rule.rst`).
+
+![Routed kgrid block of release 1.1](runs/kgrid_routed.png)
+
+The routed block of release 1.1 (run 12) is shown above, drawn by
+`flow/picture.tcl` from its final database.
 
 The changes against release 1.0 are given in the table below (sign-off
 figures of each release run).
@@ -149,6 +197,7 @@ routes only the 18 changed nets in a session that holds every other wire, and
 configuration `signoff/kgrid_eco01.toml` has the same limits, a `[frozen]`
 table against release 1.1's final database and its own goals. The figures of
 run 13 are given in the table below against release 1.1 (sign-off figures).
+The release run of release 1.2 (run 14) repeated every figure of the table.
 
 | Figure | Release 1.1 (run 12) | ECO 01 (run 13) |
 |---|---|---|
@@ -164,18 +213,13 @@ run 13 are given in the table below against release 1.1 (sign-off figures).
 | Mutants (draw 0), coverage | 28 of 30, 18 of 20; 100% / 100% | 28 of 30, 18 of 20; 100% / 100% |
 | Project checks | all pass | all pass (scan 8 chains, four-state, audit, SLVT 0.2%, floorplan with 333 of 333 pins, skew 16.4 / 9.9 ps, clock rule 570 of 570) |
 
-![ECO 01 layout with the new cells marked](runs/kgrid_eco01.png)
-
-The ECO's layout of run 13 is shown above, drawn by `flow/eco01_picture.tcl`
-from its final database, with each of the six new cells marked by a dark
-square of 8 x 8 um. They sit in the lanes' accumulators, east of the SRAMs.
-
 `make signoff` builds release 1.1 with the patched synthesis beside its flow,
 then signs off release 1.1 and runs the ECO branch side by side, since both
-only read release 1.1's final database. In run 13 the ECO took 15.5 minutes
-from the copy to its GDS and its sign-off 26 minutes, against 27 minutes for
-release 1.1's sign-off in run 12. `make views` now writes the hand-off views
-from the ECO's layout.
+only read release 1.1's final database. In run 14 the ECO took 7.6 minutes
+from the start netlist to its GDS and its sign-off 20 minutes, beside 15
+minutes for release 1.1's sign-off (run 13, on the machine of run 12: 15.5,
+26 and 27 minutes). `make views` writes the hand-off views from the ECO's
+layout.
 
 The known limitations are given with their reasons in section 8 of the
 integration notes. In short:
@@ -188,7 +232,9 @@ integration notes. In short:
 - DRC is judged on sampled windows, LVS traces metal to the cell pins without
   a device deck, and ASAP7 states no antenna rule;
 - no change of scan_en and no capture cycle is signed off;
-- the GDS carries no metal fill.
+- the GDS carries no metal fill;
+- hold inside the block has +5.0 ps at FF, and no flat analysis with a top
+  was run.
 
 ## Release 1.0
 
@@ -217,23 +263,30 @@ SIGNOFF PASS of `signoff/kgrid_eco01.toml`, with every project check on the
 ECO's layout and `signoff/kgrid.toml` still passing on release 1.1's
 database.
 
+Closed at release 1.2 (commit cea7f00, run 14): the release run from a fresh
+clone with an empty `HOME`, in 164 minutes at 8 threads: `make signoff` with
+SIGNOFF PASS of `signoff/kgrid.toml` on release 1.1's database and of
+`signoff/kgrid_eco01.toml` on the ECO's, every project script on both
+layouts, `make views-check-bad` with every view check on the ECO's layout,
+and SIGNOFF PASS of `signoff run signoff/kgrid_eco01.toml --release`; CI on a
+clean clone of cea7f00.
+
 Open:
 
-- Release 1.2 is not released. Its release run, `make signoff` from a fresh
-  clone of the release commit with an empty `HOME`, `make views-check-bad` and
-  `signoff run signoff/kgrid_eco01.toml --release`, with the times by step
-  that show it within six hours, is still to be made.
 - The ECO's detailed route stops with DRT-1231 when a repair window falls
   between an old wire's end on a pin's M2 bar and the pin's access points, a
   limitation of the router (run 08 record). The make rule keeps a named
-  workaround that routes that net again; runs 09, 10 and 12 needed it once.
+  workaround that routes that net again; runs 09 and 10 needed it once, and
+  runs 12 and 14 in both steps of release 1.1's ECO, on the same pin. ECO
+  01's own route has the same retry, which it has not needed, and which was
+  tried only with the error raised on purpose (run 13 record).
 - With the rule, detailed routing and the ECO take about twice as long as in
   release 1.0 (run 12), and the cause was not separated between the rule and
   the pins.
 - DRC ran on 52 of the die's 260 windows, as the command draws them. On
   release 1.0's layout the union of nine draws covered 156, and the last
-  draws added few (DRC windows record); the draws were not repeated on
-  release 1.1's layout.
+  draws added few (DRC windows record); the draws were not repeated on the
+  layouts of release 1.1 and 1.2.
 - Mutants 4 and 103 of draw 0 and 25 of draw 1 change the bank arbitration
   and are seen at the ports only in time. The specification gives no tile-time
   limit that separates them, and the mutated netlist renames the internal nets
@@ -241,6 +294,9 @@ Open:
   overall bar, at 25 of 30 (`runs/r02_mutants.rst`).
 - The SRAMs are black boxes with typical-only timing, so their paths, power
   and IR drop are estimates.
+- Hold inside the block has +5.0 ps at FF (run 14), judged on the block
+  alone. No flat analysis with a top's netlist and parasitics was run, so the
+  margin that a top leaves inside the block is not known.
 - ODB-0445, the reason the tree is built without a rule, did not reproduce in
   this flow (run 11), so its cause is not known; the rule is put on after the
   tree's repairs either way.
@@ -278,7 +334,9 @@ they are missing, and runs `make ci`. A run from a clean clone of the release
 commit 5f401ba with an empty `HOME` and `THREADS=4` passed in 1,454 s on 15
 cores with other runs beside it. With ECO 01's checks added, a run from a
 clean clone of ca0aaa9 passed in 1,843 s under the same settings, beside two
-sign-off runs.
+sign-off runs. A run from a clean clone of the release commit of release 1.2,
+cea7f00, with an empty `HOME` and `THREADS=4`, passed in 967 s on the faster
+machine of run 14, beside that run's `make signoff`.
 
 ## Layout of the repository
 
@@ -292,6 +350,6 @@ sign-off runs.
 | `tests/` | Case generator, cases and the bad inputs of the project's checks |
 | `constraints/` | Flow SDC and the `func` and `shift` mode SDCs |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | Cell list, audit, SLVT share, floorplan and pin plan check, pin table, clock-net rule check, scan simulation, clock skew, ECO patch finder and DEF splice |
+| `scripts/` | Cell list, audit, SLVT share, floorplan and pin plan check, pin table, clock-net rule check, scan simulation, clock skew, ECO patch finder, DEF splice, and the comparison of two abstracts' pins |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table, run records and the layout picture |
