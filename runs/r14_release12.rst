@@ -27,7 +27,10 @@ clone, the following ran without intervention in the steps of ``make``:
    step 1 had ended and written ``runs/signoff.csv``.
 
 Step 2 reads the ECO's final database and GDS, which step 1 no longer
-changes once they are written, and writes only to its own folders.
+changes once they are written, and writes only to its own folders. After
+step 3, ``signoff run signoff/kgrid.toml --release --out build/signoff/release
+-j 8`` judged release 1.1's database of the same build at the release bars
+as well.
 
 The commit holds every file that builds release 1.1 as in commit 5f401ba
 (``signoff lock`` holds ``rtl/``, ``tb/`` and ``constraints/`` to it), the
@@ -78,6 +81,9 @@ the files that each step wrote.
 | ``signoff run signoff/kgrid_eco01.toml         | 15:34:03 to 15:47:25  | 13.4 min | pass,  |
 | --release``                                    |                       |          | 30     |
 +------------------------------------------------+-----------------------+----------+--------+
+| After the run: ``signoff run                   | 15:52:35 to 16:07:21  | 14.8 min | pass,  |
+| signoff/kgrid.toml --release``                 |                       |          | 29     |
++------------------------------------------------+-----------------------+----------+--------+
 
 From the start of ``make signoff`` to the end of the release bars the run took
 163.5 minutes, within the six hours of one working session. The machine of
@@ -114,7 +120,13 @@ DRT-1231 on the same pin::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS kgrid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every figure of its ``report.json`` that the tables of the run 12 record give
+``signoff run signoff/kgrid.toml --release`` on the same build, after the
+run, ended with::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS kgrid: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the recorded run's ``report.json`` that the tables of the run 12 record give
 is equal to run 12's: setup slack +11.5 / +138.7 / +191.8 ps (func SS / TT /
 FF), hold +4.1 / +8.5 / +12.8 ps (FF / TT / SS), 66,584 placed cells,
 350,240 um of wire and 679,306 vias, 90.88 mW on the workload at TT, an IR

@@ -97,6 +97,7 @@ below (times UTC, 15 cores).
 | of which ECO 01's `signoff run --record`, scripts and bad cases | 15:07:34 to 15:31:23 | 23.8 min | pass, 29 |
 | `make views-check-bad THREADS=6`, with all of `make views` first | 15:17:45 to 15:34:43 | 17.0 min | pass |
 | `signoff run signoff/kgrid_eco01.toml --release` | 15:34:03 to 15:47:25 | 13.4 min | pass, 30 |
+| after the run: `signoff run signoff/kgrid.toml --release` on release 1.1's database | 15:52:35 to 16:07:21 | 14.8 min | pass, 29 |
 
 Every figure of release 1.1 and of the ECO equals that of runs 12 and 13, and
 `runs/signoff.csv` as the two recorded runs wrote it in the clone equals the
