@@ -744,7 +744,10 @@ table below, each with its reason.
 +------------------------------------------------+--------------------------------+
 | DRC ran on 52 of the die's 260 windows, and    | The sign-off command chooses   |
 | 36,785 markers lay in 20 rules that stock      | the windows and leaves those   |
-| blocks break too (run 12).                     | rules unjudged.                |
+| blocks break too (run 12). On release 1.2's    | rules unjudged.                |
+| layout ten draws covered 164 windows, among    |                                |
+| them those of the six new cells, and 96 were   |                                |
+| never drawn (run 14).                          |                                |
 +------------------------------------------------+--------------------------------+
 | LVS traced metal and vias to the cell pins,    | The kit has no LVS deck.       |
 | with 0 shorts and 0 of 67,363 nets open (run   |                                |

@@ -344,12 +344,62 @@ differs``, exit 1) and an empty file (exit 2). The Liberty views of release
 1.1 were not written in this run, so the comparison of the timing views
 (within 0.15 ps in run 13) was not repeated.
 
-5 Unchecked and Open
+5 DRC over Further Windows
+==========================
+
+Sign-off's drc runs the kit's deck on 52 of the die's 260 windows, drawn by
+the seed, so the draw at seed 0 need not hold the ECO's cells. After the
+release run, ``signoff run signoff/kgrid_eco01.toml -D build=build --only drc
+--seed N -j 3`` ran on the same build for seeds 1 to 9, each with its own
+``--out``, four and then five side by side (16:12 to 16:54, about 15 minutes
+each). ``scripts/drc_windows.py`` placed each clipped window on the grid of
+20 x 13 windows by the median centre of its shapes below 2 um, and marked the
+windows that hold the six new cells. The new wires run within a few um of
+their cells, so a marked window covers most of the changed wiring but not
+all of it. The results are given in the table below.
+
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| Seed | Windows | New windows | Union so far | Markers    | Rules hit | New cells' windows    | Verdict |
++======+=========+=============+==============+============+===========+=======================+=========+
+| 0    | 52      | 52          | 52           | 36,787     | 20        | eco01_0, eco01_1      | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 1    | 52      | 32          | 84           | 36,156     | 20        |                       | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 2    | 52      | 24          | 108          | 36,761     | 18        |                       | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 3    | 52      | 19          | 127          | 36,971     | 20        |                       | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 4    | 52      | 8           | 135          | 36,392     | 19        | eco01_3, eco01_5      | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 5    | 52      | 6           | 141          | 36,998     | 18        | eco01_0, eco01_3,     | PASS    |
+|      |         |             |              |            |           | eco01_5               |         |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 6    | 52      | 7           | 148          | 36,401     | 19        | eco01_3               | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 7    | 52      | 5           | 153          | 35,918     | 19        | eco01_1, eco01_3,     | PASS    |
+|      |         |             |              |            |           | eco01_5               |         |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 8    | 52      | 3           | 156          | 36,772     | 19        | eco01_0, eco01_4,     | PASS    |
+|      |         |             |              |            |           | eco01_5               |         |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+| 9    | 52      | 8           | 164          | 35,402     | 17        | eco01_2               | PASS    |
++------+---------+-------------+--------------+------------+-----------+-----------------------+---------+
+
+The ten draws checked 164 distinct windows of 260 (63%), and every new cell's
+window was drawn at least once; the window of ``eco01_2`` only at seed 9 and
+that of ``eco01_4`` only at seed 8. No draw found a marker in a rule outside
+the set that stock blocks break. The markers count windows drawn twice in
+each draw. The script refused a folder without windows (exit 1), and it
+judges nothing: the verdicts are sign-off's.
+
+6 Unchecked and Open
 ====================
 
 - The run does not measure the time of the same steps on run 12's machine;
   section 1 gives the estimate from runs 12 and 13.
-- DRC ran on the 52 of 260 windows that the command draws at seed 0.
+- DRC ran on 164 of the 260 windows over ten draws (section 5); 96 windows
+  were never drawn, and a window that holds a new cell need not hold all of
+  its new wires.
 - The SRAMs are black boxes with typical-only views and a 10% derate, so
   paths through them, power and IR drop are estimates.
 - Release 1.1's two-step ECO needed its named retry for DRT-1231 in both

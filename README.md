@@ -70,7 +70,7 @@ drop are estimates.
 | Port-register skew | <= 47.2 ps (func) | 14.5 ps | 14, cea7f00 |
 | Skew between core_clk and cfg_clk | <= 30 ps (project target) | 16.4 ps (SS), 9.9 ps (FF) | 14, cea7f00 |
 | Equivalence, rtl, gatesim, crossings | pass | pass (equivalence and rtl against the patched RTL) | 14, cea7f00 |
-| DRC, LVS, routing | no violation | 0, pass, 0 (DRC on 52 of 260 windows) | 14, cea7f00 |
+| DRC, LVS, routing | no violation | 0, pass, 0 (DRC on 52 of 260 windows; 164 over ten draws, every new cell's window among them) | 14, cea7f00 |
 | Line and branch coverage | >= 90% | 100% and 100% | 14, cea7f00 |
 | Mutants caught, draw 0 | 85% overall, 70% control | 28 of 30, 18 of 20 (16 of 20 by the top-level bench alone) | 14, cea7f00 |
 | Mutants caught, draws 1 and 2 | as above | 25 of 30 and 20 of 20 (draw 1 misses the overall bar); 30 of 30 and 19 of 20 | 02 record, 7d4ec93 and 1d521f0 |
@@ -285,9 +285,11 @@ Open:
   release 1.0 (run 12), and the cause was not separated between the rule and
   the pins.
 - DRC ran on 52 of the die's 260 windows, as the command draws them. On
-  release 1.0's layout the union of nine draws covered 156, and the last
-  draws added few (DRC windows record); the draws were not repeated on the
-  layouts of release 1.1 and 1.2.
+  release 1.0's layout the union of nine draws covered 156 (DRC windows
+  record), and on release 1.2's layout ten draws covered 164, among them
+  the windows of all six new cells, each draw with no marker outside the
+  stock rules (run 14, section 5); 96 windows were never drawn. The draws
+  were not repeated on release 1.1's layout.
 - Mutants 4 and 103 of draw 0 and 25 of draw 1 change the bank arbitration
   and are seen at the ports only in time. The specification gives no tile-time
   limit that separates them, and the mutated netlist renames the internal nets
@@ -351,6 +353,6 @@ machine of run 14, beside that run's `make signoff`.
 | `tests/` | Case generator, cases and the bad inputs of the project's checks |
 | `constraints/` | Flow SDC and the `func` and `shift` mode SDCs |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | Cell list, audit, SLVT share, floorplan and pin plan check, pin table, clock-net rule check, scan simulation, clock skew, ECO patch finder, DEF splice, and the comparison of two abstracts' pins |
+| `scripts/` | Cell list, audit, SLVT share, floorplan and pin plan check, pin table, clock-net rule check, scan simulation, clock skew, ECO patch finder, DEF splice, the comparison of two abstracts' pins, and the map of DRC windows drawn |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table, run records and the layout picture |
