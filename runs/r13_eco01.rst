@@ -13,7 +13,7 @@ work folder of its own, from release 1.1's final database of run 12 (commit
 5f401ba), and signed it off. The ECO's scripts are those of commit 81a5436; the picture and
 the views were made at d6f8e41, whose changes touch only the picture script
 and the order in which make reads its files. It is not the release run of release 1.2, which is
-``make signoff`` from a fresh clone and is still to be made (section 6).
+``make signoff`` from a fresh clone and was still to be made at this run (section 6); it is run 14.
 
 The steps and their times are given in the table below (times UTC, 15 cores,
 with other runs beside them).
@@ -348,7 +348,7 @@ which run 12 ran beside the tail of ``make signoff``.
 - This run is not the release run of release 1.2. That run, ``make
   signoff`` from a fresh clone of the release commit with an empty ``HOME``,
   then ``make views-check-bad`` and ``signoff run signoff/kgrid_eco01.toml
-  --release``, is still to be made, and with it the times by step of the
+  --release``, was still to be made (it is run 14), and with it the times by step of the
   six-hour budget.
 - A first trial of this run in another work folder used an earlier copy of
   the route script; its routed DEF was byte-identical to this run's. Its
