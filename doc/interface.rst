@@ -21,7 +21,7 @@ every second rising edge of ``core_clk``. Both clocks form one synchronous
 system, and the block contains no synchronizer. Each clock has its own
 synchronous, active-low reset.
 
-The number of lanes (parameter ``LANES``, default 4) changes the throughput and
+The number of lanes (parameter ``LANES``, default 3) changes the throughput and
 nothing else that can be observed at the ports.
 
 2 Ports
@@ -150,8 +150,11 @@ the grid point (``ox`` + i, ``oy`` + j).
 The first beat of a tile is accepted only when the origin queue holds an origin
 and a buffer half is free. Accepting it pops the origin, which then belongs to
 that tile. Before the first beat of a tile, ``s_axis_tready`` is low while
-either condition is missing. Within a tile it can fall for single cycles while
-the tile loads.
+either condition is missing. Within a tile it can fall while the tile loads,
+for at most one cycle for each bin-directory entry beyond the first that a beat
+closes. The directory has one entry for each bin, and a beat whose samples pass
+over many bins closes many entries, so a gap in the bins can hold
+``s_axis_tready`` low for tens of cycles in a row.
 
 The bin region of a tile covers the cells from ``ox`` - 2 to ``ox`` + 13 in x
 and from ``oy`` - 2 to ``oy`` + 13 in y, as 8 x 8 bins of 2 x 2 cells. A sample
@@ -201,6 +204,9 @@ changes the bin that the next sample is compared with. A sample that fails the
 region check is not checked for order. The 512 beats of the framing rule count
 every accepted beat of the tile, dropped or not.
 
+The bit is set when the loader checks the beat, which can be many cycles after
+the beat is accepted and is always before the first grid word of the tile.
+
 A tile whose samples are all dropped, a tile with one sample and a tile whose
 windows are empty each give 144 words, with 0 for every point that has no used
 sample.
@@ -214,12 +220,12 @@ stays low until software writes CONTROL.FLUSH. FLUSH empties the origin queue
 and ends HOLD.
 
 The beats that follow belong to the tile whose TLAST was lost, and AXI4-Stream
-does not allow upstream to withdraw a beat that it offers. After FLUSH the
-loader therefore accepts and discards every beat up to and including the next
-TLAST beat. Discarded beats need no origin and no free buffer half, are not
-counted by the framing rule and set no error bit. The beat after that TLAST
-starts a new tile, which needs an origin pushed after FLUSH. This keeps a lost
-TLAST from shifting later tiles onto the wrong origins.
+does not allow upstream to withdraw a beat that it offers. After the FLUSH that
+ends HOLD the loader therefore accepts and discards every beat up to and
+including the next TLAST beat. Discarded beats need no origin and no free buffer
+half, are not counted by the framing rule and set no error bit. The beat after
+that TLAST starts a new tile, which needs an origin pushed after FLUSH. This
+keeps a lost TLAST from shifting later tiles onto the wrong origins.
 
 The loader cannot tell whether the 512th beat was itself the last beat of its
 tile. If it was, the whole of the next tile is discarded. Software that sees
@@ -332,7 +338,10 @@ it is decided at the next cfg edge. At the deciding edge ``s_axil_bvalid``
 rises with the response, and a write that gets OKAY takes effect there. It
 writes its register, or passes its origin push, FLUSH or CLEAR_ERRORS to the
 core domain. The conditions of section 6.4 are taken at the deciding edge.
-``s_axil_awready`` and ``s_axil_wready`` are low while a write response is
+The core domain takes an origin push, FLUSH or CLEAR_ERRORS at the first core
+edge after the deciding edge. A read is answered at the cfg edge after its
+address handshake, where ``s_axil_rvalid`` rises with the data taken at that
+edge. ``s_axil_awready`` and ``s_axil_wready`` are low while a write response is
 pending, and ``s_axil_arready`` is low while a read response is pending. Writes
 take effect in the order in which they are accepted.
 
@@ -360,7 +369,8 @@ address bits [1:0] are ignored.
 
 Addresses 0x10 to 0x3C are unmapped. Bits outside the fields are ignored on
 write. A write of 1 to a CONTROL bit performs its action, and the other CONTROL
-bits are ignored. FLUSH empties the origin queue and ends HOLD. CLEAR_ERRORS
+bits are ignored. FLUSH empties the origin queue and ends HOLD. Outside HOLD it
+only empties the queue, and a tile that is loading goes on. CLEAR_ERRORS
 clears the four error bits. Both can be written together.
 
 RADIUS_SQ and KERNEL[k] read back the value written, with the unused upper bits
@@ -373,8 +383,10 @@ Software must write RADIUS_SQ and the kernel table before the first tile.
 -------------------
 
 The STATUS fields are listed in the table below. The fields other than
-CORE_RESET are held in the core domain and read by the cfg side as levels.
-Reserved bits read 0.
+CORE_RESET are held in the core domain and read by the cfg side as levels. A
+read shows them as they stand after the last core edge before the cfg edge at
+which its data is taken, so a pop is seen from the first cfg edge after the
+core edge that accepts the first beat. Reserved bits read 0.
 
 +---------+-------------+-----------------------------------------------------+
 | Bits    | Field       | Meaning                                             |
@@ -407,7 +419,7 @@ Reserved bits read 0.
 +---------+-------------+-----------------------------------------------------+
 
 The error bits are cleared by CLEAR_ERRORS and by the core reset. An error that
-is detected in the same core cycle as the clear stays set. A STATUS read whose
+is detected at the core edge that takes the clear stays set. A STATUS read whose
 address handshake follows the response handshake of a CONTROL write shows the
 effect of FLUSH and CLEAR_ERRORS.
 
@@ -486,6 +498,10 @@ A core reset can end the grid stream inside a tile, without TLAST and without
 the handshake of the last valid word. The next word after the reset is word 0
 of the next tile.
 
+The first beat accepted after a core reset starts a tile, so upstream resumes
+at a tile boundary, for example by sharing the core reset. A beat offered
+during a core reset waits.
+
 Origin pushes, FLUSH and CLEAR_ERRORS cross from the cfg side to the core side
 as toggles. Both ends of each toggle are reset by ``core_rst_n`` alone, so a
 cfg reset neither creates nor loses such an event, and a core reset leaves no
@@ -497,8 +513,12 @@ deciding edge, the write is dropped and changes nothing, although both of its
 handshakes have completed. A write whose response has been raised has taken
 effect, even if the reset then drops the response. A write that has only its
 address or only its data accepted changes nothing. A master that resets the
-slave before it has seen the response of a write must read the state back to
-learn whether the write took effect.
+slave before it has seen the response of a RADIUS_SQ or KERNEL write can read
+the register back to learn whether the write took effect. For an ORIGIN, FLUSH
+or CLEAR_ERRORS write, read-back may not tell, because ORIGIN can equal the
+value before, QUEUE_LEVEL moves with pops, and FLUSH and CLEAR_ERRORS leave no
+state of their own. Software that needs to know resets the slave only when no
+such write is outstanding.
 
 In the same way, the response to an ORIGIN write depends on ``core_rst_n`` at
 the cfg edge that decides it. An ORIGIN write accepted at a cfg edge at which
@@ -543,6 +563,15 @@ correct and the response shows which one occurred.
 | first beat pops the queue            | yet see makes the write get SLVERR, and      |
 |                                      | software writes again.                       |
 +--------------------------------------+----------------------------------------------+
+| FLUSH taken by the core at the edge  | The beat takes the head origin, and the      |
+| that accepts the first beat of a     | FLUSH empties the rest of the queue.         |
+| tile                                 |                                              |
++--------------------------------------+----------------------------------------------+
+| FLUSH and a 512th beat without TLAST | A FLUSH taken by the core at or before the   |
+|                                      | edge that accepts the beat leaves HOLD set,  |
+|                                      | and software writes FLUSH again. One decided |
+|                                      | at or after that edge ends HOLD.             |
++--------------------------------------+----------------------------------------------+
 | RADIUS_SQ or KERNEL write while BUSY | SLVERR, nothing changes                      |
 | is 1                                 |                                              |
 +--------------------------------------+----------------------------------------------+
@@ -559,8 +588,8 @@ correct and the response shows which one occurred.
 | Read whose address handshake falls   | The read returns the new value.              |
 | after the write's response handshake |                                              |
 +--------------------------------------+----------------------------------------------+
-| CLEAR_ERRORS and a new error in the  | The new error stays set.                     |
-| same core cycle                      |                                              |
+| CLEAR_ERRORS and a new error at the  | The new error stays set.                     |
+| core edge that takes the clear       |                                              |
 +--------------------------------------+----------------------------------------------+
 | Write accepted at the cfg edge just  | Dropped, with no response. A write whose     |
 | before cfg_rst_n is sampled low      | response was raised before cfg_rst_n was     |
