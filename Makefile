@@ -12,6 +12,7 @@ all: resize
 include flow/config.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/functional_eco.mk
 include flow/eco01_function.mk
 include flow/eco01.mk
 include flow/route.mk

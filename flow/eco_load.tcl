@@ -1,6 +1,6 @@
 # =============================================================================
-# eco01_load.tcl
-# Routed ECO 01 DEF read back as a database
+# eco_load.tcl
+# Routed ECO DEF read back as a database
 # =============================================================================
 
 read_lef $::env(TECH_LEF)

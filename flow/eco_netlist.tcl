@@ -1,11 +1,12 @@
 # =============================================================================
-# eco01.tcl
-# Functional ECO 01 on the routed release 1.1 database
+# eco_netlist.tcl
+# Functional ECO patch applied to a routed database
 # =============================================================================
 
 set_thread_count $::env(THREADS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
 
 # -----------------------------------------------------------------------------
 # Start database
@@ -24,7 +25,7 @@ proc find_object {kind name} {
       return $object
     }
   }
-  error "eco01: no [string tolower $kind] $name in the database"
+  error "$::eco_name: no [string tolower $kind] $name in the database"
 }
 
 # -----------------------------------------------------------------------------
@@ -42,7 +43,7 @@ foreach line [split [read $handle] "\n"] {
       lassign $words command name master_name output_pin output_net
       set master [[ord::get_db] findMaster $master_name]
       if {$master eq "NULL"} {
-        error "eco01: no master $master_name"
+        error "$::eco_name: no master $master_name"
       }
       set inst [odb::dbInst_create $block $master $name]
       set net [$block findNet $output_net]
@@ -57,7 +58,7 @@ foreach line [split [read $handle] "\n"] {
         dict set touched [$source_net getName] $source_net
       }
       lappend added $inst
-      puts "eco01: added $name ($master_name)"
+      puts "$::eco_name: added $name ($master_name)"
     }
     connect {
       lassign $words command inst_name pin net_name
@@ -71,7 +72,7 @@ foreach line [split [read $handle] "\n"] {
       set net [find_object Net $net_name]
       $iterm connect $net
       dict set touched [$net getName] $net
-      puts "eco01: [$inst getName]/$pin moved from [expr {$previous eq "NULL" ? "none" : [$previous getName]}] to $net_name"
+      puts "$::eco_name: [$inst getName]/$pin moved from [expr {$previous eq "NULL" ? "none" : [$previous getName]}] to $net_name"
     }
     replace {
       lassign $words command inst_name master_name net_word net_name
@@ -83,10 +84,10 @@ foreach line [split [read $handle] "\n"] {
         }
       }
       dict set touched $net_name $net
-      puts "eco01: [$inst getName] no longer drives $net_name"
+      puts "$::eco_name: [$inst getName] no longer drives $net_name"
     }
     default {
-      error "eco01: unknown patch line: $line"
+      error "$::eco_name: unknown patch line: $line"
     }
   }
 }
@@ -144,7 +145,7 @@ while {[llength $candidates] > 0} {
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
 }
-puts "eco01: [llength $removed] dead gates removed[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
+puts "$::eco_name: [llength $removed] dead gates removed[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
 
 # Nets left without any pin are dropped
 foreach name [dict keys $touched] {
@@ -188,7 +189,7 @@ proc pin_centre {inst} {
     }
   }
   if {$count == 0} {
-    error "eco01: [$inst getName] connects to no placed pin"
+    error "$::eco_name: [$inst getName] connects to no placed pin"
   }
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
@@ -237,7 +238,7 @@ foreach inst $added {
     }
   }
   if {$best eq ""} {
-    error "eco01: no free run of [expr {$width / double($dbu)}] um within 5 um of [$inst getName]"
+    error "$::eco_name: no free run of [expr {$width / double($dbu)}] um within 5 um of [$inst getName]"
   }
   lassign $best distance place_x row_y run
   set orient [[lindex $run 0 2] getOrient]
@@ -251,12 +252,12 @@ foreach inst $added {
   $inst setOrient $orient
   $inst setLocation $place_x $row_y
   $inst setPlacementStatus PLACED
-  puts [format "eco01: %s placed at (%.3f, %.3f) %s, %.3f um from the centre of its pins" [$inst getName] \
+  puts [format "$::eco_name: %s placed at (%.3f, %.3f) %s, %.3f um from the centre of its pins" [$inst getName] \
     [expr {$place_x / double($dbu)}] [expr {$row_y / double($dbu)}] $orient [expr {$distance / double($dbu)}]]
 }
-puts "eco01: $cleared fillers removed under the new cells"
+puts "$::eco_name: $cleared fillers removed under the new cells"
 
-filler_placement -prefix ECO01_FILLER_ $fillers
+filler_placement -prefix [string toupper $eco_name]_FILLER_ $fillers
 check_placement -verbose
 global_connect
 
@@ -266,7 +267,7 @@ global_connect
 
 # The wires of every changed net are removed, and the nets are routed in a
 # session of their own that holds every other wire.
-set handle [open $out/eco01_nets.txt w]
+set handle [open $out/${eco_name}_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   set wire [$net getWire]
@@ -276,8 +277,8 @@ foreach name [lsort [dict keys $touched]] {
   puts $handle $name
 }
 close $handle
-puts "eco01: [dict size $touched] nets to route"
-puts "eco01: [llength $added] cells added, [llength $removed] gates removed, [expr {[llength [$block getInsts]] - $start_insts}] instances more in all"
+puts "$::eco_name: [dict size $touched] nets to route"
+puts "$::eco_name: [llength $added] cells added, [llength $removed] gates removed, [expr {[llength [$block getInsts]] - $start_insts}] instances more in all"
 
-write_db $out/eco01_placed.odb
-write_def $out/eco01_placed.def
+write_db $out/${eco_name}_placed.odb
+write_def $out/${eco_name}_placed.def

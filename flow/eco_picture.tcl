@@ -1,6 +1,6 @@
 # =============================================================================
-# eco01_picture.tcl
-# PNG of the ECO 01 layout with its new cells marked
+# eco_picture.tcl
+# PNG of an ECO layout with its new cells marked
 # =============================================================================
 
 read_db $::env(PICTURE_DB)

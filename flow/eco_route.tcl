@@ -1,6 +1,6 @@
 # =============================================================================
-# eco01_route.tcl
-# Changed nets of ECO 01 routed around held wiring
+# eco_route.tcl
+# Changed nets of a functional ECO routed around held wiring
 # =============================================================================
 
 set_thread_count $::env(THREADS)
@@ -26,7 +26,7 @@ set handle [open $::env(ECO_NETS)]
 set names [lsort -unique [regexp -all -inline {\S+} [read $handle]]]
 close $handle
 if {[llength $names] == 0} {
-  error "eco01: $::env(ECO_NETS) lists no net"
+  error "$::env(ECO_NAME): $::env(ECO_NETS) lists no net"
 }
 
 set routed {}
@@ -34,10 +34,10 @@ set cleared 0
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco01: net $name is not in the DEF"
+    error "$::env(ECO_NAME): net $name is not in the DEF"
   }
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    error "eco01: net $name is a supply net"
+    error "$::env(ECO_NAME): net $name is a supply net"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -46,7 +46,7 @@ foreach name $names {
   }
   dict set routed $name $net
 }
-puts "eco01: [dict size $routed] nets to route, $cleared of them had wiring that was removed"
+puts "$::env(ECO_NAME): [dict size $routed] nets to route, $cleared of them had wiring that was removed"
 
 # -----------------------------------------------------------------------------
 # Wire shapes
@@ -98,7 +98,7 @@ proc wire_shapes {wire} {
     }
   }
   if {[llength $offsets] != [llength $patches]} {
-    error "eco01: net [[$wire getNet] getName] has [llength $patches] empty paths and [llength $offsets] patches"
+    error "$::env(ECO_NAME): net [[$wire getNet] getName] has [llength $patches] empty paths and [llength $offsets] patches"
   }
   foreach patch $patches offset $offsets {
     lassign $patch layer x y
@@ -213,15 +213,15 @@ foreach net [$block getNets] {
 # A net that has pins but no wiring would stay open, which means that it
 # was changed and is missing from the list.
 if {[llength $unwired] > 0} {
-  error "eco01: [llength $unwired] held nets have pins but no wiring, such as [lindex $unwired 0]"
+  error "$::env(ECO_NAME): [llength $unwired] held nets have pins but no wiring, such as [lindex $unwired 0]"
 }
 set strip_count 0
 foreach objects [dict values $strips] {
   incr strip_count [llength $objects]
 }
-puts "eco01: $held nets held as special wiring ($held_boxes boxes, $held_vias vias)"
-puts "eco01: $strip_count keep-out strips around [dict size $strips] nets with a non-default rule"
-puts "eco01: held in [expr {[clock seconds] - $start}] s"
+puts "$::env(ECO_NAME): $held nets held as special wiring ($held_boxes boxes, $held_vias vias)"
+puts "$::env(ECO_NAME): $strip_count keep-out strips around [dict size $strips] nets with a non-default rule"
+puts "$::env(ECO_NAME): held in [expr {[clock seconds] - $start}] s"
 
 # -----------------------------------------------------------------------------
 # Connectivity of the routed nets
@@ -336,21 +336,21 @@ set log [utl::teeStringEnd]
 
 if {$failed} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
-    error "eco01: detailed route failed: $message"
+    error "$::env(ECO_NAME): detailed route failed: $message"
   }
   if {$attempt >= 3} {
-    error "eco01: detailed route stopped with DRT-1231 at $pin_name in attempt $attempt"
+    error "$::env(ECO_NAME): detailed route stopped with DRT-1231 at $pin_name in attempt $attempt"
   }
 
   # Net of the blocked pin
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
   if {$inst eq "NULL"} {
-    error "eco01: no instance for the pin $pin_name without access point"
+    error "$::env(ECO_NAME): no instance for the pin $pin_name without access point"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
   if {$net eq "NULL" || [dict exists $routed [$net getName]] || [$net getSigType] in {POWER GROUND}} {
-    error "eco01: $pin_name has no access point, and its net cannot be routed again"
+    error "$::env(ECO_NAME): $pin_name has no access point, and its net cannot be routed again"
   }
 
   # Next attempt
@@ -361,13 +361,13 @@ if {$failed} {
     puts $handle $name
   }
   close $handle
-  puts "eco01: $pin_name has no access point, so net [$net getName] is routed too in attempt $next"
+  puts "$::env(ECO_NAME): $pin_name has no access point, so net [$net getName] is routed too in attempt $next"
   set ::env(ECO_NETS) $retry_nets
   set ::env(ECO_ATTEMPT) $next
   exec openroad -no_init -no_splash -exit -log ${stage_out}_attempt${next}.log [info script] >@ stdout 2>@ stderr
   exit
 }
-puts "eco01: route took [expr {[clock seconds] - $route_start}] s in attempt $attempt"
+puts "$::env(ECO_NAME): route took [expr {[clock seconds] - $route_start}] s in attempt $attempt"
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -382,7 +382,7 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
-puts "eco01: $violations router violations"
+puts "$::env(ECO_NAME): $violations router violations"
 
 # Opens
 set open_nets 0
@@ -394,14 +394,14 @@ foreach name [lsort [dict keys $routed]] {
   }
   set open [open_pins $net]
   if {[llength $open] > 0} {
-    puts "eco01: net $name is open at [llength $open] pins, such as [lindex $open 0]"
+    puts "$::env(ECO_NAME): net $name is open at [llength $open] pins, such as [lindex $open 0]"
     incr open_nets
   }
 }
-puts "eco01: $open_nets of [dict size $routed] routed nets open"
+puts "$::env(ECO_NAME): $open_nets of [dict size $routed] routed nets open"
 
 if {$violations > 0 || $open_nets > 0} {
-  error "eco01: $violations router violations and $open_nets open nets"
+  error "$::env(ECO_NAME): $violations router violations and $open_nets open nets"
 }
 
 # -----------------------------------------------------------------------------
@@ -418,8 +418,8 @@ close $handle
 # The DEF holds the held nets as special wiring and is only read for the
 # routed nets' wiring, which def_splice.py puts into the patched DEF.
 write_def ${stage_out}.def
-puts "eco01: [dict size $routed] nets routed"
+puts "$::env(ECO_NAME): [dict size $routed] nets routed"
 if {$single > 0} {
-  puts "eco01: $single of them have a single pin and need no wire"
+  puts "$::env(ECO_NAME): $single of them have a single pin and need no wire"
 }
-puts "eco01: wall time [expr {[clock seconds] - $start}] s"
+puts "$::env(ECO_NAME): wall time [expr {[clock seconds] - $start}] s"
