@@ -237,6 +237,15 @@ ZERO = np.zeros(WORDS, dtype=np.uint64)
 ONE = ~ZERO
 
 
+def set_vectors(words):
+    """More vectors reach rarer conditions, such as one register address."""
+    global WORDS, BIAS, ZERO, ONE
+    WORDS = words
+    BIAS = np.random.default_rng(1).choice([0.5, 0.97, 0.03], size=WORDS * 64)
+    ZERO = np.zeros(WORDS, dtype=np.uint64)
+    ONE = ~ZERO
+
+
 class Model:
     """Nets, drivers and loads of a netlist, simulated from random leaves."""
 
@@ -443,10 +452,12 @@ def main():
     parser.add_argument("--patch", required=True, help="patch file written for the database script")
     parser.add_argument("--prefix", default="eco01")
     parser.add_argument("--max-pool", type=int, default=48)
+    parser.add_argument("--words", type=int, default=WORDS, help="64-bit words of random vectors")
     parser.add_argument("--compare-only", action="store_true")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="output ports that the layout adds or rewires, not compared")
     arguments = parser.parse_args()
+    set_vectors(arguments.words)
 
     cells = read_liberty(arguments.liberty)
     old = Model(read_verilog(arguments.old), cells, "database")
@@ -476,43 +487,61 @@ def main():
     if not changed:
         fail("no endpoint differs, so there is nothing to patch")
 
-    endpoints_by_net = {}
-    for endpoint in shared:
-        endpoints_by_net.setdefault(old.endpoints[endpoint], []).append(endpoint)
     target = {endpoint: new.value(new.endpoints[endpoint]) for endpoint in shared}
+
+    def judge(point, extra=()):
+        ordered, reached = transitive_fanout(old, point.outputs, endpoints_by_net)
+        fixes = reached & remaining
+        if not fixes:
+            return None
+        zero = point.simulate(old, ZERO, ordered)
+        one = point.simulate(old, ONE, ordered)
+        ok_zero = ONE.copy()
+        ok_one = ONE.copy()
+        for endpoint in reached:
+            wire = old.endpoints[endpoint]
+            ok_zero &= ~(zero.get(wire, old.value(wire)) ^ target[endpoint])
+            ok_one &= ~(one.get(wire, old.value(wire)) ^ target[endpoint])
+        if np.any(~(ok_zero | ok_one)):
+            return None
+        care = ok_zero ^ ok_one
+        onset = ok_one & ~ok_zero
+        blocked = set(ordered)
+        if not getattr(point, "keeps_net", False):
+            blocked |= set(point.outputs)
+        choice = find_function(old, point.near, onset, care, blocked, arguments.max_pool, extra)
+        if choice is None:
+            return None
+        key = (choice[0] * point.copies, -len(fixes), point.rewired, point.label)
+        return (key, point, choice, fixes)
 
     patch = Patch()
     remaining = set(changed)
     serial = 0
     while remaining:
+        endpoints_by_net = {}
+        for endpoint in shared:
+            endpoints_by_net.setdefault(old.endpoints[endpoint], []).append(endpoint)
         cone = set()
         for endpoint in sorted(remaining):
             cone |= old.fanin_cone(old.endpoints[endpoint])
         best = None
         for point in rectification_points(old, cone):
-            ordered, reached = transitive_fanout(old, point.outputs, endpoints_by_net)
-            fixes = reached & remaining
-            if not fixes:
-                continue
-            zero = point.simulate(old, ZERO, ordered)
-            one = point.simulate(old, ONE, ordered)
-            ok_zero = ONE.copy()
-            ok_one = ONE.copy()
-            for endpoint in reached:
-                wire = old.endpoints[endpoint]
-                ok_zero &= ~(zero.get(wire, old.value(wire)) ^ target[endpoint])
-                ok_one &= ~(one.get(wire, old.value(wire)) ^ target[endpoint])
-            if np.any(~(ok_zero | ok_one)):
-                continue
-            care = ok_zero ^ ok_one
-            onset = ok_one & ~ok_zero
-            blocked = set(ordered) | set(point.outputs)
-            choice = find_function(old, point.near, onset, care, blocked, arguments.max_pool)
-            if choice is None:
-                continue
-            key = (choice[0] * point.copies, -len(fixes), point.rewired, point.label)
-            if best is None or key < best[0]:
-                best = (key, point, choice, fixes)
+            candidate = judge(point)
+            if candidate is not None and (best is None or candidate[0] < best[0]):
+                best = candidate
+
+        # A new gate on a net's loads, with the nets that only the patched
+        # netlist reads as further inputs
+        if best is None:
+            extra = new_sources(old, new, sorted(remaining), arguments.max_pool)
+            print(f"eco_patch: no net or input pair serves, so loads are moved, "
+                  f"with {len(extra)} nets of the patched cones as inputs")
+            for point in insert_points(old, cone):
+                candidate = judge(point, extra)
+                if candidate is not None and (best is None or candidate[0] < best[0]):
+                    best = candidate
+
         if best is None:
             print(f"eco_patch: no single point rectifies {len(remaining)} endpoints, "
                   f"their cones are copied from the patched netlist")
@@ -618,6 +647,80 @@ class PairPoint:
         return serial
 
 
+class InsertPoint:
+    """A net whose loads move to a new gate that also reads the net itself.
+
+    The old driver stays, so the new function may use the old one. These
+    points are tried only where no net or input pair serves.
+    """
+
+    def __init__(self, model, net):
+        self.net = net
+        self.outputs = [net]
+        self.near = net
+        self.keeps_net = True
+        self.copies = 1
+        self.rewired = len(model.loads.get(net, []))
+        self.label = f"loads of net {net}"
+
+    def simulate(self, model, value, ordered):
+        return simulate_forced(model, self.outputs, value, ordered)
+
+    def apply(self, model, choice, patch, prefix, serial):
+        loads = list(model.loads.get(self.net, []))
+        serial, wire = add_gate(model, choice, patch, prefix, serial)
+        for name, pin in loads:
+            model.netlist.insts[name][1][pin] = wire
+            model.loads.setdefault(wire, []).append((name, pin))
+            patch.log.append(f"connect {name} {pin} {wire}")
+            if f"{name}/{pin}" in model.endpoints:
+                model.endpoints[f"{name}/{pin}"] = wire
+        model.loads[self.net] = [load for load in model.loads[self.net] if load not in loads]
+        patch.moves.append(wire)
+        print(f"eco_patch: {len(loads)} loads of {self.net} moved to {wire}")
+        return serial
+
+
+def insert_points(model, cone):
+    """Nets of the cone whose loads can all be moved."""
+    for net in sorted(cone):
+        driver = model.driver.get(net, ("port",))
+        loads = model.loads.get(net, [])
+        if driver[0] in ("port", "assign") or not loads:
+            continue
+        if any(name in ("port", "assign") for name, pin in loads):
+            continue
+        yield InsertPoint(model, net)
+
+
+def new_sources(old, new, endpoints, limit, depth=8):
+    """Database nets equal to nets that the patched netlist reads for the
+    endpoints and the database's own cones do not, nearest first."""
+    old_cone = set()
+    for endpoint in endpoints:
+        old_cone |= old.fanin_cone(old.endpoints[endpoint])
+    old_signatures = {old.value(net).tobytes() for net in old_cone}
+    known = {}
+    for net in list(old.driver):
+        known.setdefault(old.value(net).tobytes(), net)
+    found = []
+    seen = set()
+    frontier = [new.endpoints[endpoint] for endpoint in endpoints]
+    for level in range(depth):
+        following = []
+        for net in frontier:
+            for source in new.inputs_of(net):
+                if source in seen:
+                    continue
+                seen.add(source)
+                following.append(source)
+                signature = new.value(source).tobytes()
+                if signature in known and signature not in old_signatures and known[signature] not in found:
+                    found.append(known[signature])
+        frontier = following
+    return found[:limit]
+
+
 PAIR_KINDS = {}
 
 
@@ -710,7 +813,7 @@ def add_gate(model, choice, patch, prefix, serial, invert=False):
     return serial + 1, wire
 
 
-def find_function(model, net, onset, care, blocked, max_pool):
+def find_function(model, net, onset, care, blocked, max_pool, extra=()):
     """Cheapest way to make the required function of a net from what exists."""
     def matches(signature):
         return not np.any((signature ^ onset) & care)
@@ -730,6 +833,7 @@ def find_function(model, net, onset, care, blocked, max_pool):
                     following.append(source)
         frontier = following
     pool = pool[:max_pool]
+    pool += [source for source in extra if source not in blocked and source not in pool]
     for source in pool:
         if matches(model.value(source)):
             return (0, "wire", source)
