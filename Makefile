@@ -15,6 +15,8 @@ include flow/pnr.mk
 include flow/functional_eco.mk
 include flow/eco01_function.mk
 include flow/eco01.mk
+include flow/eco02_function.mk
+include flow/eco02.mk
 include flow/route.mk
 include flow/checks.mk
 
@@ -72,6 +74,7 @@ early: $(PNR)/4_place.odb
 ci:
 	$(MAKE) model-test
 	$(MAKE) eco01-ci
+	$(MAKE) eco02-ci
 	$(MAKE) audit-selftest
 	$(MAKE) function
 	$(MAKE) place

@@ -139,10 +139,10 @@ gds-bad: $(PNR)/final.odb
 # The hand-off folder holds only what goes to integration. Logs, the model
 # constraints and the flat timing that the checks compare with stay in the
 # work folder, and a check's own log and files go to VIEW_LOG.
-# The views are written from the layout of the latest ECO (ECO 01), whose
-# database replaces release 1.1's as the released layout.
-VIEW_PNR   = $(ECO01_PNR)
-VIEW_AUDIT = $(ECO01_AUDIT)
+# The views are written from the layout of the latest ECO (ECO 02), whose
+# database replaces the earlier ones as the released layout.
+VIEW_PNR   = $(ECO02_PNR)
+VIEW_AUDIT = $(ECO02_AUDIT)
 
 VIEWS     := $(BUILD)/handoff
 VIEW_WORK := $(BUILD)/views
@@ -427,12 +427,13 @@ audit-all: $(PNR)/final.odb
 	$(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE) $(AUDIT_FILES)
 	$(PYTHON) scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) $(PNR)/final.odb
 
-# Release 1.1 is built first, with the patched synthesis of ECO 01 beside it.
-# The sign-off of release 1.1 and the ECO branch then run side by side, since
-# both only read release 1.1's final database.
+# Release 1.1 is built first, with the patched syntheses of both ECOs beside
+# it. The sign-off of release 1.1 and both ECO branches then run side by
+# side. ECO 02 starts from ECO 01's final database, so its layout waits for
+# ECO 01's.
 signoff-full:
-	$(MAKE) --no-print-directory -j2 $(PNR)/final.gds $(ECO01_SYNTH)/kgrid.v
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco01
+	$(MAKE) --no-print-directory -j3 $(PNR)/final.gds $(ECO01_SYNTH)/kgrid.v $(ECO02_SYNTH)/kgrid.v
+	$(MAKE) --no-print-directory -j3 signoff-base signoff-eco01 signoff-eco02
 
 # The command and the project's own checks all run, and the target fails if
 # any one of them failed. The skew check is given the extracted SPEF, because
