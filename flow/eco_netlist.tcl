@@ -261,6 +261,24 @@ filler_placement -prefix [string toupper $eco_name]_FILLER_ $fillers
 check_placement -verbose
 global_connect
 
+# A start database that was read back from a DEF has lost the global
+# connection rules of the power grid, so they are given again when a new
+# cell's supply pin is left open.
+set open_supply 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+if {$open_supply > 0} {
+  puts "$eco_name: $open_supply supply pins of new cells open, global connection rules given again"
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 # -----------------------------------------------------------------------------
 # Changed nets
 # -----------------------------------------------------------------------------

@@ -390,6 +390,7 @@ class Patch:
         self.cells = []
         self.moves = []
         self.log = []
+        self.inserts = []
 
 
 def transitive_fanout(model, nets, endpoints_by_net):
@@ -506,10 +507,11 @@ def main():
             return None
         care = ok_zero ^ ok_one
         onset = ok_one & ~ok_zero
-        blocked = set(ordered)
-        if not getattr(point, "keeps_net", False):
-            blocked |= set(point.outputs)
-        choice = find_function(old, point.near, onset, care, blocked, arguments.max_pool, extra)
+        blocked = set(ordered) | set(point.outputs)
+        if getattr(point, "keeps_net", False):
+            blocked.discard(point.net)
+        sources = [nearest_carrier(old, point.near, carriers) for carriers in extra]
+        choice = find_function(old, point.near, onset, care, blocked, arguments.max_pool, sources)
         if choice is None:
             return None
         key = (choice[0] * point.copies, -len(fixes), point.rewired, point.label)
@@ -536,7 +538,7 @@ def main():
         if best is None:
             extra = new_sources(old, new, sorted(remaining), arguments.max_pool)
             print(f"eco_patch: no net or input pair serves, so loads are moved, "
-                  f"with {len(extra)} nets of the patched cones as inputs")
+                  f"with {len(extra)} functions of the patched cones as inputs")
             for point in insert_points(old, cone):
                 candidate = judge(point, extra)
                 if candidate is not None and (best is None or candidate[0] < best[0]):
@@ -554,6 +556,10 @@ def main():
         # The database model now holds the patched function, so every
         # signature is computed again.
         old.values = {}
+
+    for net, wire, loads in patch.inserts:
+        serial = restore_paths(old, net, wire, loads, set(changed), patch, arguments.prefix, serial)
+    old.values = {}
 
     # Every endpoint must now match the patched netlist
     differing = [endpoint for endpoint in shared
@@ -648,26 +654,53 @@ class PairPoint:
 
 
 class InsertPoint:
-    """A net whose loads move to a new gate that also reads the net itself.
+    """Loads of a net moved to a new gate that also reads the net itself.
 
-    The old driver stays, so the new function may use the old one. These
-    points are tried only where no net or input pair serves.
+    The old driver stays, so the new function may use the old one, and the
+    loads that are not moved keep it. These points are tried only where no
+    net or input pair serves.
     """
 
-    def __init__(self, model, net):
+    def __init__(self, model, net, loads):
         self.net = net
-        self.outputs = [net]
+        self.loads = loads
         self.near = net
         self.keeps_net = True
         self.copies = 1
-        self.rewired = len(model.loads.get(net, []))
-        self.label = f"loads of net {net}"
+        self.rewired = len(loads)
+        self.every_load = len(loads) == len(model.loads.get(net, []))
+        if self.every_load:
+            self.outputs = [net]
+            self.label = f"loads of net {net}"
+        else:
+            self.outputs = sorted({model.netlist.insts[name][1][output]
+                                   for name, pin in loads
+                                   for output in model.cells[model.netlist.insts[name][0]].outputs
+                                   if output in model.netlist.insts[name][1]})
+            self.label = f"{len(loads)} of {len(model.loads[net])} loads of net {net}"
 
     def simulate(self, model, value, ordered):
-        return simulate_forced(model, self.outputs, value, ordered)
+        if self.every_load:
+            return simulate_forced(model, self.outputs, value, ordered)
+        forced = {}
+        for name in sorted({name for name, pin in self.loads}):
+            master, pins = model.netlist.insts[name]
+            cell = model.cells[master]
+            arguments = {pin: (value if source == self.net else model.value(source))
+                         for pin, source in pins.items() if pin in cell.inputs}
+            for output in cell.outputs:
+                if output in pins:
+                    code, constant = model.gate_function(master, output)
+                    forced[pins[output]] = eval(code, {}, arguments)
+        for target in ordered:
+            for source in model.inputs_of(target):
+                if source not in forced:
+                    forced[source] = model.value(source)
+            forced[target] = model.evaluate(target, forced)
+        return forced
 
     def apply(self, model, choice, patch, prefix, serial):
-        loads = list(model.loads.get(self.net, []))
+        loads = list(self.loads)
         serial, wire = add_gate(model, choice, patch, prefix, serial)
         for name, pin in loads:
             model.netlist.insts[name][1][pin] = wire
@@ -677,6 +710,7 @@ class InsertPoint:
                 model.endpoints[f"{name}/{pin}"] = wire
         model.loads[self.net] = [load for load in model.loads[self.net] if load not in loads]
         patch.moves.append(wire)
+        patch.inserts.append((self.net, wire, loads))
         print(f"eco_patch: {len(loads)} loads of {self.net} moved to {wire}")
         return serial
 
@@ -690,19 +724,96 @@ def insert_points(model, cone):
             continue
         if any(name in ("port", "assign") for name, pin in loads):
             continue
-        yield InsertPoint(model, net)
+        yield InsertPoint(model, net, list(loads))
+
+
+def restore_paths(model, net, wire, loads, changed, patch, prefix, serial):
+    """Old net back on the paths that end only at unchanged endpoints.
+
+    A moved load whose paths all end at endpoints that did not change takes
+    the old net again. A moved gate whose paths end at both kinds is copied
+    with the old net, and the copy takes the loads of the unchanged paths.
+    The new gate then lies only on the paths that need it, and adds no delay
+    to the others.
+    """
+    endpoints_by_net = {}
+    for endpoint, source in model.endpoints.items():
+        endpoints_by_net.setdefault(source, []).append(endpoint)
+
+    def reach(nets):
+        return transitive_fanout(model, nets, endpoints_by_net)[1]
+
+    def move(name, pin, source, destination):
+        model.netlist.insts[name][1][pin] = destination
+        model.loads[source] = [load for load in model.loads.get(source, []) if load != (name, pin)]
+        model.loads.setdefault(destination, []).append((name, pin))
+        patch.log.append(f"connect {name} {pin} {destination}")
+        if f"{name}/{pin}" in model.endpoints:
+            model.endpoints[f"{name}/{pin}"] = destination
+
+    for name in sorted({name for name, pin in loads}):
+        master, pins = model.netlist.insts[name]
+        cell = model.cells[master]
+        outputs = [output for output in cell.outputs if output in pins]
+        if cell.kind != "comb" or len(outputs) != 1:
+            continue
+        output_pin = outputs[0]
+        output = pins[output_pin]
+        reached = reach([output])
+        if not reached - changed:
+            continue
+        moved = [pin for pin, source in pins.items() if source == wire and pin in cell.inputs]
+        if not reached & changed:
+            for pin in moved:
+                move(name, pin, wire, net)
+            print(f"eco_patch: {name} reads {net} again")
+            continue
+
+        unchanged = []
+        for load_name, load_pin in model.loads.get(output, []):
+            if load_name in ("port", "assign"):
+                continue
+            load_master, load_pins = model.netlist.insts[load_name]
+            load_cell = model.cells[load_master]
+            if load_cell.kind != "comb":
+                endpoint = f"{load_name}/{load_pin}"
+                if endpoint in model.endpoints and endpoint not in changed:
+                    unchanged.append((load_name, load_pin))
+                continue
+            load_reached = reach([load_pins[pin] for pin in load_cell.outputs if pin in load_pins])
+            if load_reached and not load_reached & changed:
+                unchanged.append((load_name, load_pin))
+        if not unchanged:
+            continue
+        instance = f"{prefix}_{serial}"
+        copy = f"{prefix}_net_{serial}"
+        serial += 1
+        inputs = {pin: (net if source == wire else source) for pin, source in pins.items() if pin in cell.inputs}
+        patch.cells.append(instance)
+        patch.log.append(f"add {instance} {master} {output_pin} {copy} " +
+                         " ".join(f"{pin} {source}" for pin, source in inputs.items()))
+        model.netlist.insts[instance] = (master, dict(inputs, **{output_pin: copy}))
+        model.driver[copy] = (instance, output_pin)
+        for pin, source in inputs.items():
+            model.loads.setdefault(source, []).append((instance, pin))
+        for load_name, load_pin in unchanged:
+            move(load_name, load_pin, output, copy)
+        print(f"eco_patch: {instance} copies {name} ({master}) with {net} for {len(unchanged)} loads "
+              f"on paths to unchanged endpoints")
+    return serial
 
 
 def new_sources(old, new, endpoints, limit, depth=8):
-    """Database nets equal to nets that the patched netlist reads for the
-    endpoints and the database's own cones do not, nearest first."""
+    """Functions that the patched netlist reads for the endpoints and the
+    database's own cones do not, nearest first, each with the database nets
+    that carry it."""
     old_cone = set()
     for endpoint in endpoints:
         old_cone |= old.fanin_cone(old.endpoints[endpoint])
     old_signatures = {old.value(net).tobytes() for net in old_cone}
-    known = {}
+    carriers = {}
     for net in list(old.driver):
-        known.setdefault(old.value(net).tobytes(), net)
+        carriers.setdefault(old.value(net).tobytes(), []).append(net)
     found = []
     seen = set()
     frontier = [new.endpoints[endpoint] for endpoint in endpoints]
@@ -715,10 +826,42 @@ def new_sources(old, new, endpoints, limit, depth=8):
                 seen.add(source)
                 following.append(source)
                 signature = new.value(source).tobytes()
-                if signature in known and signature not in old_signatures and known[signature] not in found:
-                    found.append(known[signature])
+                if signature in carriers and signature not in old_signatures and signature not in found:
+                    found.append(signature)
         frontier = following
-    return found[:limit]
+    return [carriers[signature] for signature in found[:limit]]
+
+
+def nearest_carrier(model, net, carriers, depth=8):
+    """The carrier fewest pin-to-pin steps from a net, so that a new gate
+    that reads it lies near the net, and a port only if no gate drives one.
+    A port's net would add load to every path from the port."""
+    candidates = [carrier for carrier in carriers if model.driver[carrier][0] not in ("port", "assign")]
+    if not candidates:
+        return carriers[0]
+    wanted = set(candidates)
+    seen = {net}
+    frontier = [net]
+    for level in range(depth):
+        following = []
+        for current in frontier:
+            # Clock, scan and reset trees would reach most of the netlist
+            if len(model.loads.get(current, [])) > 32:
+                continue
+            instances = [name for name, pin in model.loads.get(current, []) if name not in ("port", "assign")]
+            driver = model.driver.get(current, ("port",))
+            if driver[0] not in ("port", "assign"):
+                instances.append(driver[0])
+            for name in instances:
+                for other in model.netlist.insts[name][1].values():
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    if other in wanted:
+                        return other
+                    following.append(other)
+        frontier = following
+    return candidates[0]
 
 
 PAIR_KINDS = {}

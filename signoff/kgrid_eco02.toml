@@ -97,17 +97,18 @@ plusargs = ["+test=errors +cases=$build/eco02/src/tests/cases",
 start = "$build/eco01/pnr/final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Estimates made before the layout run, from the patch: two AND2 cells that
-# take the loads of one net each, and for each the new net, the net that
-# loses its loads and the net of the second input
+# Estimates made before the layout run, from the patch: an AND2 for BUSY and
+# one for QUEUE_LEVEL, and a copy of one gate that keeps the write decode off
+# the new reset term. The nets are the three outputs and the seven nets that
+# lose or gain a pin.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 2
+max    = 3
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 6
+max    = 10

@@ -36,6 +36,21 @@ patches and then these to a copy. The patches are listed in the table below.
 The copy's `design.json` is written by ECO 01's `design_json.py`, and the
 sign-off configuration is `signoff/kgrid_eco02.toml`.
 
+## Layout
+
+The layout stages are those of ECO 01 (`flow/functional_eco.mk`), started
+from release 1.2's final database. Three things differ in the patch finder.
+The read data of STATUS changes only where one register address meets a core
+reset, which 64 words of random vectors do not reach, so the finder draws
+1,024. Neither change can be made by one gate on a net or an input pair of
+the start netlist, because the new terms (`tile_accept` and `core_rst_n`)
+lie outside the old cones. The finder then adds an AND2 that reads the net
+itself and a nearby carrier of the new term, and moves every load of the net
+to it. The pending push also feeds the write decode through one gate, whose
+function there is unchanged, so that gate is copied with the old net for the
+write decode. Without the copy, `core_rst_n` reached every register's write
+enable and missed setup at SS by 27 ps.
+
 ## Checks
 
 The targets are in `flow/eco02_function.mk` and `flow/eco02.mk`.
