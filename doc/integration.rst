@@ -23,11 +23,14 @@ were not measured again on release 1.1. Figures from runs stand in the tables
 of sections 2.3, 5.3, 6.2, 7.4 and 8. ECO 01 (section 9, run 13) rounds the
 grid words half up on release 1.1's routed layout, with its ports, pins,
 clock trees and placement unchanged. The ECO's layout is release 1.2, made in
-run 14 from commit cea7f00, and ``make views`` writes the hand-off views from
-it. Run 14 built release 1.1 again with the same figures as run 12, so the
-figures of run 12 in these notes hold for release 1.1 as built at cea7f00, and
-section 9.4 gives those of release 1.2. The block as seen from the chip is
-summarized in the table below.
+run 14 from commit cea7f00. ECO 02 (section 10, runs 15 and 16) mends BUSY
+at the hand-over of a tile and QUEUE_LEVEL in a core reset on release 1.2's
+routed layout in the same way. Its layout is release 1.3, made in run 16, and
+``make views`` writes the hand-off views from it. Run 14 built release 1.1
+again with the same figures as run 12, so the figures of run 12 in these
+notes hold for release 1.1 as built at cea7f00, section 9.4 gives those of
+release 1.2 and section 10.3 those of release 1.3. The block as seen from the
+chip is summarized in the table below.
 
 +----------------+----------------------------------------------------------------+
 | Item           | Value                                                          |
@@ -763,8 +766,8 @@ table below, each with its reason.
 | Only static IR drop was analysed.              | The requirements set a static  |
 |                                                | limit only.                    |
 +------------------------------------------------+--------------------------------+
-| Hold inside the block has +5.0 ps at FF (run   | No flat analysis with a top's  |
-| 14), judged on the block alone. The margin     | netlist and parasitics was run |
+| Hold inside the block has +4.5 ps at FF (run   | No flat analysis with a top's  |
+| 15), judged on the block alone. The margin     | netlist and parasitics was run |
 | that a top's parasitics and coupling at the    | in this work.                  |
 | ports leave inside the block is not known.     |                                |
 +------------------------------------------------+--------------------------------+
@@ -894,3 +897,96 @@ from the same build: the 335 pins and the obstructions are equal shape for
 shape, and only the order in which the file lists the pins differs. The hand-off
 views of run 14 passed every view check, the models within 0.6 ps of flat
 timing without derates.
+
+10 ECO 02: BUSY at the Hand-over and QUEUE_LEVEL in a Core Reset
+=================================================================
+
+10.1 Function
+-------------
+
+Release 1.2 has two faults in STATUS, and ECO 02 mends both on release 1.2's
+routed layout. The specification of the ports and registers does not change.
+
+STATUS.BUSY falls to 0 for one core cycle when the loader hands a tile to the
+sequencer while nothing else is in flight, which is always the case for the
+last tile of a frame. A STATUS read taken in that cycle returns BUSY 0, and a
+RADIUS_SQ or KERNEL write decided there gets OKAY and applies to the tile that
+is about to be computed. After the ECO, BUSY is 1 in every read from the first
+accepted beat of a tile until its 144th word, and such a write gets SLVERR and
+changes nothing, as the kgrid Interface Specification (sections 6.3 to 6.5)
+requires.
+
+QUEUE_LEVEL reads 1 with the queue empty in a STATUS read whose data is taken
+at the first cfg edge of a core reset that is first sampled between two cfg
+edges. After the ECO it reads 0 there. The response of an ORIGIN write was
+already SLVERR in that cycle, so no origin is made or lost in either release.
+
+The table below compares the two releases at the ports.
+
++-----------------------------------------+--------------------+--------------------+
+| Case                                    | Release 1.2        | Release 1.3        |
++=========================================+====================+====================+
+| STATUS read in the core cycle of the    | BUSY 0             | BUSY 1             |
+| hand-over of a lone tile                |                    |                    |
++-----------------------------------------+--------------------+--------------------+
+| RADIUS_SQ or KERNEL write decided in    | OKAY, applies to   | SLVERR, nothing    |
+| that cycle                              | the tile           | changes            |
++-----------------------------------------+--------------------+--------------------+
+| STATUS read at the first cfg edge of a  | QUEUE_LEVEL 1      | QUEUE_LEVEL 0      |
+| core reset first sampled between cfg    |                    |                    |
+| edges, with the queue empty             |                    |                    |
++-----------------------------------------+--------------------+--------------------+
+
+In the RTL, ``compute_busy`` in the sequencer takes ``tile_accept`` into its
+next value, and the slave counts a pending origin push only while
+``core_rst_n`` is high (``eco/02_status``). On release 1.2's routed layout
+this is three cells in former filler sites, listed in the table below (places
+are the lower left corner in um, run 15).
+
++--------------+---------------+------------------+------------------------------------------+
+| Instance     | Cell          | Place            | Function                                 |
++==============+===============+==================+==========================================+
+| ``eco02_0``  | AND2x2 (LVT)  | (65.880, 59.130) | BUSY: the hand-over term, in the input   |
+|              |               |                  | of the inverter before ``compute_busy``  |
++--------------+---------------+------------------+------------------------------------------+
+| ``eco02_1``  | AND2x2 (LVT)  | (99.198, 27.000) | QUEUE_LEVEL: the pending push and the    |
+|              |               |                  | buffered ``core_rst_n`` (``net625``)     |
++--------------+---------------+------------------+------------------------------------------+
+| ``eco02_2``  | AOI21x1 (LVT) | (106.812, 33.210)| Copy of the gate that feeds the pending  |
+|              |               |                  | push to the ORIGIN write check, with the |
+|              |               |                  | push as before                           |
++--------------+---------------+------------------+------------------------------------------+
+
+The copy keeps ``core_rst_n`` off the write decode. Without it the reset
+reached the write enable of every register through the ORIGIN check, whose
+result does not matter while the reset is low, and setup at SS missed by
+27 ps (run 15).
+
+10.2 What Changes for Integration
+---------------------------------
+
+The ports, pins, outline, supply pins, clock trees, scan chains and timing
+budgets are those of release 1.2. The hand-off files change as given in the
+table below.
+
++----------------+--------------------------------------------------------------+
+| File           | Change against release 1.2                                   |
++================+==============================================================+
+| GDS            | 3 cells in former filler sites, 10 nets routed again         |
++----------------+--------------------------------------------------------------+
+| LEF            | None in the pins, obstructions or outline                    |
++----------------+--------------------------------------------------------------+
+| Netlist        | 3 instances more (``eco02_0`` to ``eco02_2``), 6 gate inputs |
+|                | moved to their nets                                          |
++----------------+--------------------------------------------------------------+
+| SPEF           | The 10 nets and the coupling of their neighbours             |
++----------------+--------------------------------------------------------------+
+| Liberty, SDC   | Written again from the ECO's layout. The changed paths lie   |
+|                | between registers, and ``core_rst_n`` gains no load at its   |
+|                | port                                                         |
++----------------+--------------------------------------------------------------+
+
+Software sees the two changes of section 10.1 and nothing else. A driver that
+retried a RADIUS_SQ or KERNEL write after SLVERR until BUSY fell keeps
+working, and one that trusted an OKAY in the cycle of a hand-over no longer
+gets it there.

@@ -44,6 +44,9 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 | 14  | cea7f00 (release   | release  | +11.5    | 0        | +5.0 (sign-off, | 0        | 0     | 14,560     |
 |     | 1.2)               |          |          |          | FF)             |          |       |            |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 15  | 48ebec4 (ECO 02 on | signoff  | +11.5    | 0        | +4.5 (sign-off, | 0        | 0     | 14,560     |
+|     | release 1.2)       |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after
@@ -58,5 +61,6 @@ clock-net rule, whose row gives trial 11a at global route (its area after the
 tree). Run 12 is the release run of release 1.1. Run 13 built and signed off ECO 01
 on run 12's final database, with its own configuration. Run 14 is the release
 run of release 1.2: release 1.1 and ECO 01 from a fresh clone, with the
-figures of runs 12 and 13; its row gives the ECO's layout. DRC counts the
+figures of runs 12 and 13; its row gives the ECO's layout. Run 15 built and
+signed off ECO 02 on release 1.2's final database. DRC counts the
 router's violations and the kit deck's markers outside the stock rules.
