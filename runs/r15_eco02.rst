@@ -66,7 +66,14 @@ on both RTLs, since the fault needs a reset between cfg edges.
 On the mended RTL ``make eco02-function`` passed (the copy, ``--only
 design,bench,coverage,mutants``): bench 16 of 16, lines 799 of 799 and
 branches 313 of 313, mutants 28 of 30 and 18 of 20 with survivors 4, 11, 90
-and 103. Survivors 100 and 108 of release 1.2 are caught by the new parts.
+and 103. Mutants 100 and 108 are caught only by the clock-gate bench, as in
+release 1.2, so the top-level bench alone catches 16 of 20 in control logic.
+
+Sign-off runs the bench at the RTL's default of three lanes, and the bench may
+not override the parameter. Copies of both RTLs with the default set to four
+were run by hand with ``--only bench``: release 1.2's failed in the same two
+parts with the same first errors (hand-over at 68 core cycles after TLAST,
+STATUS ``0000000a``), and the mended one passed 16 of 16 items.
 
 3 Patch
 =======

@@ -184,7 +184,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     splice_parser = commands.add_parser("splice", help="take the listed nets' wiring from the routed DEF")
     splice_parser.add_argument("--patched", required=True, help="patched DEF, changed nets unrouted")
-    splice_parser.add_argument("--routed", required=True, help="DEF written by flow/eco01_route.tcl")
+    splice_parser.add_argument("--routed", required=True, help="DEF written by flow/eco_route.tcl")
     splice_parser.add_argument("--nets", required=True, help="nets routed, one a line")
     splice_parser.add_argument("--output", required=True)
     compare_parser = commands.add_parser("compare", help="every net not listed must be identical")
