@@ -656,51 +656,24 @@ class PairPoint:
 class InsertPoint:
     """Loads of a net moved to a new gate that also reads the net itself.
 
-    The old driver stays, so the new function may use the old one, and the
-    loads that are not moved keep it. These points are tried only where no
-    net or input pair serves.
+    The old driver stays, so the new function may use the old one. These
+    points are tried only where no net or input pair serves.
     """
 
-    def __init__(self, model, net, loads):
+    def __init__(self, model, net):
         self.net = net
-        self.loads = loads
+        self.outputs = [net]
         self.near = net
         self.keeps_net = True
         self.copies = 1
-        self.rewired = len(loads)
-        self.every_load = len(loads) == len(model.loads.get(net, []))
-        if self.every_load:
-            self.outputs = [net]
-            self.label = f"loads of net {net}"
-        else:
-            self.outputs = sorted({model.netlist.insts[name][1][output]
-                                   for name, pin in loads
-                                   for output in model.cells[model.netlist.insts[name][0]].outputs
-                                   if output in model.netlist.insts[name][1]})
-            self.label = f"{len(loads)} of {len(model.loads[net])} loads of net {net}"
+        self.rewired = len(model.loads.get(net, []))
+        self.label = f"loads of net {net}"
 
     def simulate(self, model, value, ordered):
-        if self.every_load:
-            return simulate_forced(model, self.outputs, value, ordered)
-        forced = {}
-        for name in sorted({name for name, pin in self.loads}):
-            master, pins = model.netlist.insts[name]
-            cell = model.cells[master]
-            arguments = {pin: (value if source == self.net else model.value(source))
-                         for pin, source in pins.items() if pin in cell.inputs}
-            for output in cell.outputs:
-                if output in pins:
-                    code, constant = model.gate_function(master, output)
-                    forced[pins[output]] = eval(code, {}, arguments)
-        for target in ordered:
-            for source in model.inputs_of(target):
-                if source not in forced:
-                    forced[source] = model.value(source)
-            forced[target] = model.evaluate(target, forced)
-        return forced
+        return simulate_forced(model, self.outputs, value, ordered)
 
     def apply(self, model, choice, patch, prefix, serial):
-        loads = list(self.loads)
+        loads = list(model.loads.get(self.net, []))
         serial, wire = add_gate(model, choice, patch, prefix, serial)
         for name, pin in loads:
             model.netlist.insts[name][1][pin] = wire
@@ -724,7 +697,7 @@ def insert_points(model, cone):
             continue
         if any(name in ("port", "assign") for name, pin in loads):
             continue
-        yield InsertPoint(model, net, list(loads))
+        yield InsertPoint(model, net)
 
 
 def restore_paths(model, net, wire, loads, changed, patch, prefix, serial):
