@@ -750,7 +750,9 @@ table below, each with its reason.
 | blocks break too (run 12). On release 1.2's    | rules unjudged.                |
 | layout ten draws covered 164 windows, among    |                                |
 | them those of the six new cells, and 96 were   |                                |
-| never drawn (run 14).                          |                                |
+| never drawn (run 14). On release 1.3's layout  |                                |
+| six draws covered 141, among them those of its |                                |
+| three new cells (run 15).                      |                                |
 +------------------------------------------------+--------------------------------+
 | LVS traced metal and vias to the cell pins,    | The kit has no LVS deck.       |
 | with 0 shorts and 0 of 67,363 nets open (run   |                                |
@@ -767,7 +769,7 @@ table below, each with its reason.
 |                                                | limit only.                    |
 +------------------------------------------------+--------------------------------+
 | Hold inside the block has +4.5 ps at FF (run   | No flat analysis with a top's  |
-| 15), judged on the block alone. The margin     | netlist and parasitics was run |
+| 16), judged on the block alone. The margin     | netlist and parasitics was run |
 | that a top's parasitics and coupling at the    | in this work.                  |
 | ports leave inside the block is not known.     |                                |
 +------------------------------------------------+--------------------------------+
@@ -981,12 +983,52 @@ table below.
 +----------------+--------------------------------------------------------------+
 | SPEF           | The 10 nets and the coupling of their neighbours             |
 +----------------+--------------------------------------------------------------+
-| Liberty, SDC   | Written again from the ECO's layout. The changed paths lie   |
-|                | between registers, and ``core_rst_n`` gains no load at its   |
-|                | port                                                         |
+| Liberty, SDC   | Written again from the ECO's layout. ``core_rst_n`` gains no |
+|                | load at its port. Its setup and hold against ``cfg_clk``     |
+|                | move by at most 1.9 ps, and every other table by at most     |
+|                | 0.2 ps (run 16)                                              |
 +----------------+--------------------------------------------------------------+
 
 Software sees the two changes of section 10.1 and nothing else. A driver that
 retried a RADIUS_SQ or KERNEL write after SLVERR until BUSY fell keeps
 working, and one that trusted an OKAY in the cycle of a hand-over no longer
 gets it there.
+
+10.3 Figures of Runs 15 and 16
+------------------------------
+
+Run 15 built ECO 02 from release 1.2's final database and signed it off with
+its own configuration. Run 16, the release run of release 1.3, built release
+1.1 and both ECOs from a fresh clone of 48ebec4 and gave SIGNOFF PASS for all
+three configurations, and for ECO 02's under ``--release`` too, with the same
+figures as run 15. They are given in the table below.
+
++------------------------------------+------------------------+------------------------+
+| Figure                             | Release 1.2, ECO 01    | Release 1.3, ECO 02    |
+|                                    | (runs 13 and 14)       | (runs 15 and 16)       |
++====================================+========================+========================+
+| Setup slack, func SS / TT / FF     | +11.5 / +139.1 /       | +11.5 / +139.1 /       |
+|                                    | +192.7 ps              | +192.1 ps              |
++------------------------------------+------------------------+------------------------+
+| Hold slack, FF / TT / SS           | +5.0 / +8.8 / +13.1 ps | +4.5 / +8.8 / +13.3 ps |
++------------------------------------+------------------------+------------------------+
+| Port-register skew, SS             | 14.5 ps                | 14.5 ps                |
++------------------------------------+------------------------+------------------------+
+| Placed cells                       | 66,590                 | 66,593                 |
++------------------------------------+------------------------+------------------------+
+| Power on the workload, TT          | 90.9 mW                | 90.9 mW                |
++------------------------------------+------------------------+------------------------+
+| Static IR drop, VDD / VSS          | 1.55% / 1.21%          | 1.55% / 1.21%          |
++------------------------------------+------------------------+------------------------+
+
+The hold figure at FF fell by 0.5 ps on a path that the ECO does not touch
+(``scan_in[4]`` to its first flop), because the new wires couple into clock
+leaf nets and move the clock arrivals by fractions of a picosecond.
+
+In run 16 the abstract of release 1.3 was compared with release 1.2's,
+written from the same build: the 335 pins, their order and the obstructions
+are equal. Of the Liberty tables of the six views, only the setup and hold
+constraints of ``core_rst_n`` against ``cfg_clk`` differ by more than 0.2 ps,
+by at most 1.9 ps (setup at SS, 140.9 ps in place of 142.8 ps), since the
+path from ``core_rst_n`` to the STATUS read data is new. The hand-off views
+of run 16 passed every view check.

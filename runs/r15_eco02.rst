@@ -217,5 +217,11 @@ copy with one held wire moved.
 - ``signoff run --release`` was not run on this build.
 - The patch finder's equality is by simulation. ``equiv`` proved the layout's
   netlist against the patched RTL.
-- DRC ran on the 52 windows of seed 0, which hold ``eco02_1`` but not
-  ``eco02_0`` or ``eco02_2``. Further seeds are given in the run 16 record.
+- DRC at seed 0 ran on 52 windows, which hold ``eco02_1`` but not
+  ``eco02_0`` or ``eco02_2``. ``signoff run signoff/kgrid_eco02.toml --only
+  drc --seed N -j 3`` then ran on this layout for seeds 1 to 5, each with its
+  own ``--out``, and each passed. ``scripts/drc_windows.py`` put the union of
+  the six draws at 141 of the die's 260 windows. The window of ``eco02_0``
+  was drawn at seeds 1 and 3, and that of ``eco02_2`` only at seed 5. A window
+  that holds a new cell need not hold all of its new wires, and 119 windows
+  were never drawn.

@@ -47,6 +47,9 @@ gives the stage that each reached and its figures at SS (hold also at FF).
 | 15  | 48ebec4 (ECO 02 on | signoff  | +11.5    | 0        | +4.5 (sign-off, | 0        | 0     | 14,560     |
 |     | release 1.2)       |          |          |          | FF)             |          |       |            |
 +-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
+| 16  | 48ebec4 (release   | release  | +11.5    | 0        | +4.5 (sign-off, | 0        | 0     | 14,560     |
+|     | 1.3)               |          |          |          | FF)             |          |       |            |
++-----+--------------------+----------+----------+----------+-----------------+----------+-------+------------+
 
 Run 02 is the mutant and coverage run, which has no layout. Area is the cell
 and macro area from Liberty for synthesis and OpenROAD's design area after
@@ -62,5 +65,7 @@ tree). Run 12 is the release run of release 1.1. Run 13 built and signed off ECO
 on run 12's final database, with its own configuration. Run 14 is the release
 run of release 1.2: release 1.1 and ECO 01 from a fresh clone, with the
 figures of runs 12 and 13; its row gives the ECO's layout. Run 15 built and
-signed off ECO 02 on release 1.2's final database. DRC counts the
+signed off ECO 02 on release 1.2's final database, and run 16 is the release
+run of release 1.3: release 1.1 and both ECOs from a fresh clone, with the
+figures of runs 12 to 15; its row gives ECO 02's layout. DRC counts the
 router's violations and the kit deck's markers outside the stock rules.
