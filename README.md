@@ -33,16 +33,17 @@ ECO 01's, and signs both off; `make views-check-bad`, which builds all of
 check refusing a damaged copy; and `signoff run signoff/kgrid_eco02.toml
 --release` on the same build. `signoff/kgrid.toml` gave SIGNOFF PASS on
 release 1.1's database, `signoff/kgrid_eco01.toml` on ECO 01's and
-`signoff/kgrid_eco02.toml` on ECO 02's, under `--release` too, and every
-project script and view check passed. From the start of `make signoff` to
-the end of the release bars the run took 150 minutes (section "Release
-1.3").
+`signoff/kgrid_eco02.toml` on ECO 02's, the last under `--release` too, and
+every project script and view check passed. From the start of `make
+signoff` to the end of the release bars the run took 150 minutes (section
+"Release 1.3"). After the run, ECO 01's configuration also passed under
+`--release` on the same build.
 
 ![Routed kgrid block of release 1.3, with the cells of ECO 02 marked](runs/kgrid_eco02.png)
 
 The routed block of release 1.3 is shown above, drawn by
-`flow/eco_picture.tcl` from ECO 02's final database (run 15; the picture drawn from run 16's database is byte-identical):
-the eight sample-buffer SRAMs in two rows with their pin channels on the west,
+`flow/eco_picture.tcl` from ECO 02's final database (run 15; the picture
+drawn from run 16's database is byte-identical): the eight sample-buffer SRAMs in two rows with their pin channels on the west,
 the two bin directories in the middle band, and the lanes, crossbar and
 writer to the east. Each of ECO 02's three cells is marked by a dark square of
 8 x 8 um: `eco02_0` by the sequencer in the middle, and `eco02_1` and
