@@ -415,7 +415,8 @@ core edge that accepts the first beat. Reserved bits read 0.
 | [15:9]  |             | Reserved                                            |
 +---------+-------------+-----------------------------------------------------+
 | [31:16] | TILE_COUNT  | Tiles whose 144th word has been transferred, modulo |
-|         |             | 2^16                                                |
+|         |             | 2^16. A tile is counted at the core edge after the  |
+|         |             | one that transfers its 144th word.                  |
 +---------+-------------+-----------------------------------------------------+
 
 The error bits are cleared by CLEAR_ERRORS and by the core reset. An error that

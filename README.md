@@ -382,9 +382,10 @@ The kgrid Interface Specification (this commit's `doc/interface.rst`) gives
 LANES' default of three, how long `s_axis_tready` can fall within a tile,
 read-back after a slave reset for RADIUS_SQ and KERNEL only, when an input
 error bit is set, when a read is answered and when the core takes a cfg
-event, what a STATUS read shows, the discard after the FLUSH that ends HOLD
-only, the first beat after a core reset, and the outcomes of FLUSH against a
-first beat and against a 512th beat without TLAST.
+event, what a STATUS read shows, the core edge at which TILE_COUNT counts a
+tile, the discard after the FLUSH that ends HOLD only, the first beat after a
+core reset, and the outcomes of FLUSH against a first beat and against a
+512th beat without TLAST.
 
 Open:
 
